@@ -1,0 +1,105 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. Each row below is a fault that they showed with a concrete case. The plan was then corrected, and the last column names the bench run, unit test or flow run that shows the correction holds. Bench runs are named by their ``+test`` plusarg in ``design.json``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - An 8-word alignment buffer deadlocks on a legal descriptor (x0=203, width 64, one pass, sbase=+19 needs words 50 to 58 held for one step). The window never retires, its pins stall the writer and an apply never completes.
+     - high
+     - Buffer of 14 entries. Every hypothesis must lie in -40..+40, otherwise the descriptor is rejected.
+     - Bench run ``edges``. Unit test ``tests/unit/corr`` (shift limits).
+   * - R2
+     - A step holds up to 6 words, not 3, and about 7 words are in flight. With 8 entries every correlator is throttled and the throughput set takes 1,810 to 2,110 cycles against 1,700.
+     - high
+     - 14 entries (7 in flight, 6 held, 1 spare). Cell estimate raised.
+     - Bench runs ``throughput`` (three sets). Unit test ``tests/unit/corr`` (one word per cycle at pass bases -16 and +8, all alignments).
+   * - R3
+     - Pinning only at issue lets a height-16 window be evicted under a continuous stream, and a window issued as the writer starts a row in one of its slots reads the new word 0.
+     - high
+     - Rows are pinned from the cycle the window becomes ready. The writer holds the first beat of a row for one cycle and commits it only to an unpinned slot.
+     - Bench run ``stream``. Unit test ``tests/unit/sched``.
+   * - R4
+     - An apply copied the shadow set while the ring could still write it, and the core-reset reload was an unqualified crossing.
+     - high
+     - Staging set in the ring domain, frozen from the apply until the acknowledge. A second apply before it is ignored and flagged. The active set resets to constants and the ring side resends the staging set after a core reset.
+     - Bench runs ``ring`` and ``resets``. Sign-off check ``crossings``.
+   * - R5
+     - Ring framing was lost after a ring reset or a truncated packet.
+     - high
+     - At least one idle cycle between packets, word count restarts on idle, short packets are forwarded but not acted on, input ignored for 3 cycles after the ring reset.
+     - Bench run ``ring``. Unit test ``tests/unit/config``.
+   * - R6
+     - Ready and valid outputs of synchronous-reset flops stay high for a cycle after the reset is asserted, so the source counts a transfer that the block drops.
+     - medium
+     - Port handshakes are gated by the registered reset of their domain (see row S5 for the final form).
+     - Bench run ``resets`` (port monitors).
+   * - R7
+     - The 5-bit sequence number aliases when a long window is followed by 32 or more short ones.
+     - medium
+     - ``dsc_ready`` is low while 32 descriptors are outstanding.
+     - Bench run ``outstanding``.
+   * - R8
+     - The plan routed the 512-bit read return on vertical layers. Only M6 runs east-west over an SRAM.
+     - medium
+     - East-west wiring on M6 over the SRAMs and on M2 and M4 in the logic band, no M6 straps over the SRAM bands.
+     - First placement run: global-route overflow per layer and track use at the centre cut.
+   * - R9
+     - The locked cell limit accepts a netlist three times the planned size.
+     - medium
+     - No change. The limit is a ceiling against a runaway netlist. The cell count is reported against 50,000 with the chosen correlator count.
+     - First synthesis run record.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A window at the band edge (x0=0, sbase=-8) reads right samples from column -8, which is word 126 of the previous slot, and the direction of the shift was not stated.
+     - high
+     - The right column is x+s. A descriptor is rejected when any left or right column it needs leaves 0..511. Throughput windows are drawn by the same rule.
+     - Bench run ``edges``. Unit test ``tests/unit/sched`` (rejection).
+   * - S2
+     - After a core reset the staging set could be random, and descriptors accepted before the resent set arrives were filtered with the constants.
+     - high
+     - The staging set resets to defaults while both resets are asserted. After a core reset ``dsc_ready`` stays low until the resent set is active.
+     - Bench run ``resets``. Unit test ``tests/unit/config``.
+   * - S3
+     - Gains precomputed before an apply keep the old parameters.
+     - high
+     - Each subject keeps its covariance from before the prediction. An apply recomputes the prediction and gains of all eight subjects before it is acknowledged.
+     - Bench run ``filter``. Unit test ``tests/unit/track``.
+   * - S4
+     - A core reset in mid-row lets an incomplete row become resident.
+     - high
+     - Complete bits clear on a core reset. A row becomes complete only if its words 0 to 127 were written in sequence since its first word.
+     - Unit test ``tests/unit/sched``. Bench run ``resets``.
+   * - S5
+     - Gating ready and valid by the asynchronously asserted reset breaks neighbours that are still running, because the gate can switch inside their setup window.
+     - high
+     - Reset assertion and release are both synchronized in each domain. The ports are gated by the registered reset and timed as ordinary clocked paths.
+     - Bench run ``resets``. Sign-off timing (port budgets).
+   * - S6
+     - A height-16 window can only become ready in the writer's announce cycle, and the plan did not say whether the pin or the overwrite wins.
+     - high
+     - A row is announced only after the previous row's complete bit is visible. A window that becomes ready in the announce cycle wins and the writer waits.
+     - Bench run ``stream``. Unit test ``tests/unit/sched``.

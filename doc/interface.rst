@@ -1,0 +1,329 @@
+Interface
+=========
+
+This page gives what you see at the ports and registers of ``pdaf_wsched``, enough to verify the block from outside. The function behind it is in the specification. All stream ports use valid/ready handshakes: a transfer happens on a rising edge of the port's clock where both valid and ready are high. A source must hold valid and its data steady until the transfer. The block never withdraws ``res_valid`` and never changes ``res_data`` while ``res_valid`` is high and ``res_ready`` is low.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 8 10 54
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - Core clock, 1.176 ns (850 MHz).
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - Core reset, active low. Synchronized in both directions inside the block.
+   * - ``ph_valid``, ``ph_ready``
+     - in, out
+     - 1, 1
+     - ``clk``
+     - Phase stream handshake.
+   * - ``ph_data``
+     - in
+     - 64
+     - ``clk``
+     - Four columns. Column ``4*ph_col+c`` has its left sample in bits ``16c+7:16c`` and its right sample in bits ``16c+15:16c+8``.
+   * - ``ph_row``
+     - in
+     - 12
+     - ``clk``
+     - Row tag of the beat. It wraps at 4,096.
+   * - ``ph_col``
+     - in
+     - 7
+     - ``clk``
+     - Word index within the row (0 to 127).
+   * - ``dsc_valid``, ``dsc_ready``
+     - in, out
+     - 1, 1
+     - ``clk``
+     - Descriptor handshake.
+   * - ``dsc_data``
+     - in
+     - 64
+     - ``clk``
+     - Detector-box descriptor (format below).
+   * - ``res_valid``, ``res_ready``
+     - out, in
+     - 1, 1
+     - ``clk``
+     - Result handshake.
+   * - ``res_data``
+     - out
+     - 64
+     - ``clk``
+     - Result (format below).
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - Configuration ring clock, 5.0 ns, asynchronous to ``clk``.
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - async
+     - Ring reset, active low.
+   * - ``ring_in_valid``, ``ring_in_data``
+     - in
+     - 1, 16
+     - ``ring_clk``
+     - Ring words from the previous node. No backpressure.
+   * - ``ring_out_valid``, ``ring_out_data``
+     - out
+     - 1, 16
+     - ``ring_clk``
+     - Ring words to the next node, two cycles after they arrived.
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - 0 in functional mode. 1 in scan shift: clock gates open, reset synchronizers bypassed.
+   * - ``scan_en``
+     - in
+     - 1
+     - static
+     - Scan enable. 0 in functional mode, 1 in scan shift.
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 9, 9
+     - ``clk``, ``ring_clk``
+     - Scan chains 0 to 7 on ``clk``, chain 8 on ``ring_clk``.
+
+Descriptor
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 2:0
+     - subject
+     - Subject index, 0 to 7. Selects the filter state.
+   * - 3
+     - init
+     - Start the subject's filter at this measurement.
+   * - 12:4
+     - x0
+     - First column of the window, 0 to 511.
+   * - 24:13
+     - y0
+     - Row tag of the first row.
+   * - 30:25
+     - wq
+     - Width in words minus one. The width is ``W = 4*(wq+1)`` columns (4 to 256).
+   * - 34:31
+     - hm
+     - Height minus one. The height is ``H = hm+1`` rows (1 to 16).
+   * - 42:35
+     - sbase
+     - First shift, signed.
+   * - 44:43
+     - pm
+     - Passes minus one. ``P = pm+1`` passes of 8 hypotheses each.
+   * - 63:45
+     - reserved
+     - Ignored.
+
+Hypothesis ``k`` (0 to ``8P-1``) compares left column ``x`` with right column ``x+s``, where ``s = sbase+k``. A descriptor is rejected, and reads nothing, when any of these holds:
+
+* ``x0 + W - 1 > 511``
+* ``x0 + sbase < 0``
+* ``x0 + W - 1 + sbase + 8P - 1 > 511``
+* ``sbase < -40`` or ``sbase + 8P - 1 > 40``
+
+Result
+------
+
+Every accepted descriptor gives exactly one result, and results leave in the order in which their descriptors were accepted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 23:0
+     - defocus
+     - Filtered defocus of the subject, signed, 14 fraction bits. 0 when rejected or evicted.
+   * - 47:24
+     - velocity
+     - Filtered defocus change per update, signed, 14 fraction bits. 0 when rejected or evicted.
+   * - 50:48
+     - subject
+     - The descriptor's subject.
+   * - 55:51
+     - sequence
+     - Acceptance count modulo 32 since the last core reset (the first descriptor gets 0).
+   * - 56
+     - edge
+     - The curve minimum lies at its first or last hypothesis. The fraction is 0.
+   * - 57
+     - flat
+     - The minimum equals its larger neighbour. The fraction is 0.
+   * - 58
+     - rejected
+     - The descriptor failed a check. Nothing was read and the filter was not updated.
+   * - 59
+     - evicted
+     - A row of the window was overwritten before the window became ready. The filter was not updated.
+   * - 60
+     - saturated
+     - A filter value of this subject saturated since its last result.
+   * - 61
+     - init
+     - The filter was started from this measurement.
+   * - 63:62
+     - zero
+     -
+
+Configuration ring
+------------------
+
+Words are 16 bits with a valid bit, one per ``ring_clk`` cycle. A packet is a header word followed by two data words in consecutive cycles, and packets are separated by at least one idle cycle. The node forwards every word it receives two cycles later. It counts the words of a packet from the last idle cycle, and it acts on a packet only when it has all three words. A shorter packet is forwarded unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Header bits
+     - Field
+     - Meaning
+   * - 15:12
+     - node
+     - Node address. This block answers to node 5.
+   * - 11
+     - write
+     - 1 for a write, 0 for a read.
+   * - 10:8
+     - zero
+     -
+   * - 7:0
+     - register
+     - Register address.
+
+The first data word carries register bits 31:16 and the second bits 15:0. A write to this node takes effect after the second data word. For a read to this node the two data words are replaced by the register's value as they are forwarded. Packets for other nodes pass unchanged. For three ``ring_clk`` cycles after ``ring_rst_n`` is released the node ignores ``ring_in_valid``.
+
+Registers
+---------
+
+Filter parameters are signed 24-bit values with 14 fraction bits. Bits 31:24 of a parameter read as zero and are ignored on a write.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 15 10 20 45
+
+   * - Address
+     - Name
+     - Access
+     - Reset value
+     - Function
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x5044_4146
+     - Block identifier.
+   * - 0x01
+     - ``CONTROL``
+     - WO
+     -
+     - Writing 1 to bit 0 applies the shadow parameters (below). Reads 0.
+   * - 0x02
+     - ``STATUS``
+     - RO, W1C
+     - 0
+     - Bit 0: apply busy. Bit 1: apply ignored (sticky, cleared by writing 1). Bit 2: the core holds a valid parameter set.
+   * - 0x04
+     - ``Q_D``
+     - RW
+     - 0x000400 (1/16)
+     - Process noise of defocus.
+   * - 0x05
+     - ``Q_V``
+     - RW
+     - 0x000100 (1/64)
+     - Process noise of velocity.
+   * - 0x06
+     - ``R``
+     - RW
+     - 0x004000 (1.0)
+     - Measurement noise.
+   * - 0x07
+     - ``P0_D``
+     - RW
+     - 0x010000 (4.0)
+     - Starting defocus variance.
+   * - 0x08
+     - ``P0_V``
+     - RW
+     - 0x004000 (1.0)
+     - Starting velocity variance.
+   * - 0x10
+     - ``ACCEPTED``
+     - RO
+     - 0
+     - Descriptors accepted, 16 bits, wrapping.
+   * - 0x11
+     - ``RESULTS``
+     - RO
+     - 0
+     - Windows retired.
+   * - 0x12
+     - ``REJECTED``
+     - RO
+     - 0
+     - Descriptors rejected.
+   * - 0x13
+     - ``EVICTED``
+     - RO
+     - 0
+     - Windows evicted.
+
+Registers 0x04 to 0x08 are shadow registers in the ring domain. They reach the filter only through an apply. The counters are snapshots taken in the core and copied to the ring domain by a handshake, so they lag the core by a few ``ring_clk`` cycles. Reads of unlisted addresses return 0.
+
+Conflicts and their outcomes
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Requests that meet
+     - Outcome
+   * - Band writer and a correlator on one bank in one cycle
+     - The writer wins. The correlator keeps its request and retries in the next cycle.
+   * - Several correlators on one bank in one cycle
+     - One wins by round robin. The pointer moves past the winner, so every requester is served within eight of its retries. The others retry in the next cycle.
+   * - A window becomes ready in the cycle in which the writer announces a new row in one of its slots
+     - The window wins. Its rows are pinned and the writer waits until the window's last read is granted.
+   * - The writer starts a row in a slot that a queued, not yet ready window needs
+     - The window is retired with the evicted flag, in order.
+   * - A descriptor arrives while 16 windows are queued or 32 are outstanding
+     - ``dsc_ready`` stays low until an entry frees.
+   * - An apply during traffic
+     - The block stops accepting descriptors, lets every accepted window finish with the old set, copies the set, recomputes the gains of all subjects and then accepts again. Every descriptor is processed with exactly one set.
+   * - A second apply before the first is acknowledged
+     - It is ignored and ``STATUS`` bit 1 is set.
+   * - A ring write to a shadow register during a drain
+     - It changes the shadow register only. The set being applied is the staging copy taken at the apply.
+   * - ``rst_n`` asserted during a transfer on any ``clk`` port
+     - The transfer completes only on an edge where the registered reset is still low. From the first cycle in which it is high, ``ph_ready``, ``dsc_ready`` and ``res_valid`` are low, and every accepted descriptor without a result is discarded.
+   * - ``ring_rst_n`` asserted during a packet
+     - ``ring_out_valid`` goes low once the registered ring reset is high, so a packet can leave truncated. The next node does not act on it. The core is not disturbed.
+   * - Core reset during an apply
+     - The core restarts with its reset constants and accepts no descriptor until the ring side has sent the staging set again and it has been applied.
