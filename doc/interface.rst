@@ -175,7 +175,7 @@ Every accepted descriptor gives exactly one result, and results leave in the ord
      - The curve minimum lies at its first or last hypothesis. The fraction is 0.
    * - 57
      - flat
-     - The minimum equals its larger neighbour. The fraction is 0.
+     - The minimum equals its right neighbour. The fraction is 0.
    * - 58
      - rejected
      - The descriptor failed a check. Nothing was read and the filter was not updated.

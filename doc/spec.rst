@@ -128,7 +128,7 @@ The passes of a window arrive in order from one correlator and form a curve ``C[
 
 ``d = (a - c) / (2 (max(a, c) - b))``
 
-with ``d = 0`` and the edge flag when ``m`` is 0 or ``8P-1``, and ``d = 0`` and the flat flag when ``max(a, c) = b``. The measured shift ``sbase + m + d`` is a signed 16-bit value with 8 fraction bits, and ``d`` is rounded half to even at the eighth fraction bit. Note that ``|d|`` is at most 0.5.
+with ``d = 0`` and the edge flag when ``m`` is 0 or ``8P-1``. Because the lowest index wins a tie, ``a`` is always larger than ``b``. When ``c = b`` the curve is flat at the minimum, and ``d = 0`` with the flat flag. The measured shift ``sbase + m + d`` is a signed 16-bit value with 8 fraction bits, and ``d`` is rounded half to even at the eighth fraction bit. Note that ``|d|`` is at most 0.5.
 
 Reorder and retirement
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -85,12 +85,12 @@ package pdaf_pkg;
     logic [23:0] p0_v;
   } params_t;
 
-  localparam params_t DEFAULT_PARAMS = '{
-    q_d: DEFAULT_Q_D,
-    q_v: DEFAULT_Q_V,
-    r: DEFAULT_R,
-    p0_d: DEFAULT_P0_D,
-    p0_v: DEFAULT_P0_V
+  localparam params_t DEFAULT_PARAMS = {
+    DEFAULT_Q_D,
+    DEFAULT_Q_V,
+    DEFAULT_R,
+    DEFAULT_P0_D,
+    DEFAULT_P0_V
   };
 
 endpackage
