@@ -120,6 +120,7 @@ module pdaf_wsched
   logic                          evict_valid;
   logic [4:0]                    evict_seq;
   logic                          retire;
+  logic                          result_transfer;
   logic                          hold_accept;
   logic                          drained;
   logic                          accepted_pulse;
@@ -154,7 +155,7 @@ module pdaf_wsched
     .meta_rejected  (meta_rejected),
     .evict_valid    (evict_valid),
     .evict_seq      (evict_seq),
-    .retire         (retire),
+    .retire         (result_transfer),
     .hold_accept    (hold_accept),
     .drained        (drained),
     .accepted_pulse (accepted_pulse),
@@ -308,7 +309,7 @@ module pdaf_wsched
     .drained         (drained),
     .track_idle      (track_idle),
     .accepted_pulse  (accepted_pulse),
-    .result_pulse    (retire),
+    .result_pulse    (result_transfer),
     .rejected_pulse  (rejected_pulse),
     .evicted_pulse   (evicted_pulse),
     .snapshot_counts (snapshot_counts),
@@ -321,5 +322,8 @@ module pdaf_wsched
   assign dsc_ready = dsc_ready_raw & ~rst;
   assign res_valid = res_valid_raw & ~rst;
   assign ring_out_valid = ring_out_valid_raw & ~ring_rst;
+
+  // count a window as outstanding until its result leaves the port
+  assign result_transfer = res_valid & res_ready;
 
 endmodule
