@@ -3,7 +3,7 @@
 package pdaf_pkg;
 
   // sizing
-  localparam int NUM_CORR = 8;
+  localparam int NUM_CORR = 6;
   localparam int CORR_BITS = $clog2(NUM_CORR);
   localparam int NUM_BANKS = 8;
   localparam int NUM_SLOTS = 16;
