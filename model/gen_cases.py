@@ -339,7 +339,8 @@ def filter_case(name, seed):
     case = Case(name, seed, [
         "Filter: several subjects with and without init, negative shifts, edge and flat",
         "curves, an APPLY between two measurements of one subject without init,",
-        "extreme parameters that saturate, a negative r, and the defaults restored.",
+        "extreme parameters that saturate, a negative r, gains and products saturated",
+        "in both signs, and the defaults restored.",
     ])
     regions = [(0, 128, -5.3), (128, 256, 3.7), (256, 384, -12.5), (384, 512, 20.25)]
 
@@ -351,8 +352,14 @@ def filter_case(name, seed):
 
     for tag in range(12):
         case.row(tag, *case.shifted_row(disparity))
+
+    # Rows 12..15 are level at 128 up to column 299. Above it the left samples
+    # are 100 and the right ones 100 only on columns 339..371, so a 32-column
+    # window at x0 = 340 matches exactly at shifts -1 and 0 and nowhere else.
+    flat_left = [128] * 300 + [100] * 212
+    flat_right = [128] * 300 + [100 if 339 <= x <= 371 else 200 for x in range(300, 512)]
     for tag in range(12, 16):
-        case.row(tag, [128] * 512, [128] * 512)
+        case.row(tag, flat_left, flat_right)
     case.sync(0)
 
     def region_window(subject, init, region, sbase, passes=1, y0=None):
@@ -373,6 +380,10 @@ def filter_case(name, seed):
     region_window(2, 0, 1, 0)
     case.desc(subject=3, init=1, x0=200, y0=12, width=64, height=4, sbase=-8, passes=1)
     case.desc(subject=3, init=0, x0=100, y0=12, width=16, height=4, sbase=0, passes=2)
+
+    # Put the two equal minima inside one pass, then across the pass boundary
+    case.desc(subject=3, init=0, x0=340, y0=12, width=32, height=4, sbase=-4, passes=1)
+    case.desc(subject=3, init=0, x0=340, y0=12, width=32, height=4, sbase=-8, passes=2)
     region_window(4, 1, 3, -8)
     region_window(4, 0, 2, 0)
     region_window(5, 1, 1, -8, 2)
@@ -408,8 +419,25 @@ def filter_case(name, seed):
     region_window(7, 0, 0, -8)
     case.sync()
 
+    # Start subjects with p0_v = -1.0, so that P01' is negative. With r set to
+    # 1 lsb - 3.0625, S is 1 lsb and both gains saturate, K1 negative, and the
+    # second measurement lies 16 columns below the first, so the products
+    # saturate in both directions. With r = -1.0625, S is 2.0 and K1 = -0.5.
+    case.ring_write(0x08, 0xFFC000)
+    case.ring_write(0x06, 0xFF3C01)
+    case.apply()
+    region_window(3, 1, 1, 0)
+    region_window(3, 0, 2, -16)
+    case.sync()
+    case.ring_write(0x06, 0xFFBC00)
+    case.apply()
+    region_window(4, 1, 1, 0)
+    region_window(4, 0, 2, -16)
+    case.sync()
+
     # Restore the defaults so that a replay starts from them.
     case.ring_write(0x06, DEFAULT_REGISTERS[0x06])
+    case.ring_write(0x08, DEFAULT_REGISTERS[0x08])
     case.apply()
     region_window(7, 1, 1, 0)
     region_window(7, 0, 1, 0)
@@ -424,7 +452,7 @@ def evict(name, seed):
     case = Case(name, seed, [
         "Eviction: windows whose rows were overwritten before they were accepted,",
         "a queued window whose row is overwritten by a row with a later tag before it",
-        "arrives, and good windows around them.",
+        "arrives, good windows around them, and a full queue evicted at once.",
     ])
     for tag in range(16):
         case.row(tag, *case.random_row())
@@ -459,6 +487,15 @@ def evict(name, seed):
     case.row(40, *case.random_row())
     case.desc(subject=6, init=1, x0=40, y0=22, width=16, height=2, sbase=-8, passes=1)
     case.desc(subject=7, init=0, x0=40, y0=40, width=16, height=1, sbase=-8, passes=1)
+    case.sync()
+
+    # Fill the queue with windows on rows 41 and 42, then write row 57 over
+    # row 41's slot, so every entry is evicted in the same cycle.
+    for index in range(16):
+        case.desc(subject=index % 8, init=1, x0=8 + 24 * index, y0=41, width=8, height=1 + index % 2,
+                  sbase=-8, passes=1)
+    case.sync(len(case.descriptors) - 16)
+    case.row(57, *case.random_row())
     case.end()
     return case
 

@@ -124,6 +124,7 @@ module pdaf_wsched_tb;
   string test_name = "workload";
   string case_name = "";
   bit full_rate = 1'b0;
+  bit early_apply = 1'b0;
   int unsigned seed = 1;
   int unsigned timeout_us = 2000;
 
@@ -338,8 +339,12 @@ module pdaf_wsched_tb;
         ph_col <= beat.col;
         ph_data <= beat.data;
       end else begin
+        // Scramble the idle bus, since nothing may be taken from it while valid is low
         ph_valid <= 1'b0;
         ph_junk <= 1'b0;
+        ph_row <= random_word();
+        ph_col <= random_word();
+        ph_data <= {random_word(), random_word()};
       end
     end
   end
@@ -443,6 +448,7 @@ module pdaf_wsched_tb;
       end else begin
         dsc_valid <= 1'b0;
         dsc_junk <= 1'b0;
+        dsc_data <= {random_word(), random_word()};
       end
     end
 
@@ -492,7 +498,7 @@ module pdaf_wsched_tb;
       ring_in_tag <= word.tag;
     end else begin
       ring_in_valid <= 1'b0;
-      ring_in_data <= '0;
+      ring_in_data <= random_word();
       ring_in_tag <= TAG_PASS;
     end
   end
@@ -769,6 +775,7 @@ module pdaf_wsched_tb;
   string loaded_case = "";
   int unsigned case_descriptors = 0;
   int unsigned case_expects = 0;
+  bit case_marked = 1'b0;
   bit ring_command_active = 1'b0;
 
   task automatic load_case(input string name);
@@ -795,11 +802,14 @@ module pdaf_wsched_tb;
     end
     case_descriptors = 0;
     case_expects = 0;
+    case_marked = 1'b0;
     for (int i = 0; i < MAX_COMMANDS && commands[i][103:96] != OP_END; i++) begin
       if (commands[i][103:96] == OP_DESC)
         case_descriptors++;
       if (commands[i][103:96] == OP_EXPECT)
         case_expects++;
+      if (commands[i][103:96] == OP_MARK)
+        case_marked = 1'b1;
     end
     if (case_descriptors != case_expects) begin
       report_error($sformatf("case %s has %0d descriptors but %0d expected results", name, case_descriptors, case_expects));
@@ -810,6 +820,16 @@ module pdaf_wsched_tb;
 
   function automatic bit core_sent_all();
     return beat_queue.size() == 0 && descriptor_queue.size() == 0 && !ph_valid && !dsc_valid;
+  endfunction
+
+  // Look past shadow register writes for the APPLY they prepare
+  function automatic bit apply_follows(input int unsigned start);
+    int unsigned position;
+
+    position = start;
+    while (position < MAX_COMMANDS && commands[position][103:96] == OP_RING_WRITE)
+      position++;
+    return position < MAX_COMMANDS && commands[position][103:96] == OP_APPLY;
   endfunction
 
   task automatic wait_sent();
@@ -852,9 +872,15 @@ module pdaf_wsched_tb;
           mark_armed = 1'b1;
         end
         OP_SYNC: begin
+          // Send an APPLY that follows a SYNC while the windows before it still run, so the block must drain itself
           needed = operand[15:0];
-          while (!abort_play && !(core_sent_all() && results_play >= needed))
-            @(posedge clk);
+          if (early_apply && apply_follows(index)) begin
+            wait_sent();
+            progress($sformatf("apply sent with %0d descriptors outstanding", outstanding));
+          end else begin
+            while (!abort_play && !(core_sent_all() && results_play >= needed))
+              @(posedge clk);
+          end
         end
         OP_RING_WRITE: begin
           ring_command_active = 1'b1;
@@ -1025,7 +1051,7 @@ module pdaf_wsched_tb;
   // tests
   task automatic test_case_file();
     play_case(case_name);
-    if (full_rate)
+    if (full_rate && case_marked)
       report_window();
     if (test_name == "outstanding" && max_outstanding < MAX_OUTSTANDING)
       report_error($sformatf("only %0d descriptors were ever outstanding, the limit of %0d was not reached",
@@ -1281,6 +1307,7 @@ module pdaf_wsched_tb;
     if (!$value$plusargs("case=%s", case_name))
       case_name = test_name == "resets" ? "edges" : test_name == "ring" ? "filter" : test_name;
     full_rate = $test$plusargs("full_rate");
+    early_apply = $test$plusargs("early_apply");
     if ($value$plusargs("seed=%d", seed))
       ;
     if ($value$plusargs("timeout_us=%d", timeout_us))
