@@ -1,0 +1,52 @@
+# pdaf_wsched sign-off configuration
+
+include = "signoff/pdaf_wsched.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/pdaf_wsched/synth.v"
+odb = "build/pdaf_wsched/final.odb"
+gds = "build/pdaf_wsched/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# SRAM banks
+[[macro]]
+name = "fakeram_256x64"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched into nine chains after placement"
+
+# Reset synchronizers
+# In shift the SDC holds both resets released, so they cross nothing there.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "both pin resets enter each domain through its own two-flop reset synchronizer"
+
+# Apply and snapshot handshakes
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.apply_toggle", "u_cfgsync.ack_toggle", "u_cfgsync.snapshot_toggle", "u_ring.snapshot_ack"]
+reason = "toggle handshakes between clk and ring_clk, each through a pdaf_sync two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.staging", "u_cfgsync.snapshot_counts"]
+reason = "the staging set and the counter snapshot are held from their toggle until the acknowledge returns"
+
+# Power
+[power]
+workload = "test=workload,case=workload"
