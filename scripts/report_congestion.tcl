@@ -65,7 +65,7 @@ foreach {cut_name x} $cuts {
     if {[$layer getRoutingLevel] <= 4} {
       foreach box $banks {
         if {[$box xMin] < $x && [$box xMax] > $x} {
-          set length [expr {$length - [$box dy]}]
+          set length [expr {$length - [$box getDY]}]
         }
       }
     }

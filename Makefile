@@ -1,0 +1,187 @@
+# pdaf_wsched build
+
+DESIGN := pdaf_wsched
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+FLOW_SDC ?= constraints/func.sdc
+
+BUILD := build
+WORK := $(BUILD)/flow
+OUT := $(BUILD)/$(DESIGN)
+STAMPS := $(WORK)/stamps
+REPORTS := $(WORK)/reports/asap7/$(DESIGN)/base
+RESULTS := $(WORK)/results/asap7/$(DESIGN)/base
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DEFAULT_GOAL := all
+.DELETE_ON_ERROR:
+
+# The platform overwrites DONT_USE_CELLS from a design configuration, so it is
+# given here on the command line. DFFHQx4 has no scan twin and must stay unused.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(CURDIR)/$(WORK) \
+	FLOW_SDC=$(abspath $(FLOW_SDC)) \
+	NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS='$(DONT_USE)'
+
+OPENROAD = openroad -no_init -exit -threads $(NUM_CORES)
+FLOW_ENV = WORK=$(CURDIR)/$(WORK) RESULTS=$(CURDIR)/$(RESULTS)
+
+RTL := rtl/pdaf_pkg.sv $(filter-out rtl/pdaf_pkg.sv rtl/pdaf_wsched.sv,$(sort $(wildcard rtl/*.sv))) rtl/pdaf_wsched.sv
+
+# Inputs of each stage, hashed by content. Synthesis takes its clock period
+# from the configuration, so the constraints enter at the floorplan, which
+# loads the netlist with them.
+SYNTH_INPUTS := $(RTL) flow/config.mk scripts/report_unit_cells.tcl
+FLOORPLAN_INPUTS := $(STAMPS)/synth $(FLOW_SDC) flow/floorplan.mk flow/outline.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/pdn_trim.tcl flow/scan_swap.tcl
+GPLACE_INPUTS := $(STAMPS)/floorplan flow/scan_stitch.tcl flow/clock_port.tcl
+PLACE_INPUTS := $(STAMPS)/gplace
+CTS_INPUTS := $(STAMPS)/place flow/backend.mk flow/cts.tcl flow/post_cts.tcl flow/clock_port.tcl
+ROUTE_INPUTS := $(STAMPS)/cts flow/route.tcl
+FINAL_INPUTS := $(STAMPS)/route flow/final.tcl
+
+# Rewrite a stamp only when the hash of its inputs changes, so make redoes a
+# stage on a change of content and never on a change of date alone.
+define content_stamp
+	@mkdir -p $(STAMPS)
+	@{ echo '$(DONT_USE)'; sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp $(notdir $@) changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+$(STAMPS)/synth: FORCE
+	$(call content_stamp,$(SYNTH_INPUTS))
+$(STAMPS)/floorplan: FORCE $(STAMPS)/synth
+	$(call content_stamp,$(FLOORPLAN_INPUTS))
+$(STAMPS)/gplace: FORCE $(STAMPS)/floorplan
+	$(call content_stamp,$(GPLACE_INPUTS))
+$(STAMPS)/place: FORCE $(STAMPS)/gplace
+	$(call content_stamp,$(PLACE_INPUTS))
+$(STAMPS)/cts: FORCE $(STAMPS)/place
+	$(call content_stamp,$(CTS_INPUTS))
+$(STAMPS)/route: FORCE $(STAMPS)/cts
+	$(call content_stamp,$(ROUTE_INPUTS))
+$(STAMPS)/final: FORCE $(STAMPS)/route
+	$(call content_stamp,$(FINAL_INPUTS))
+
+# Stages
+.PHONY: all gds synth floorplan gplace place cts route final
+all gds: final
+synth: $(OUT)/synth.v
+floorplan: $(OUT)/floorplan.odb
+gplace: $(OUT)/gplaced.odb
+place: $(OUT)/placed.odb
+cts: $(OUT)/cts.odb
+route: $(OUT)/routed.odb
+final: $(OUT)/final.gds
+
+$(OUT)/synth.v: $(STAMPS)/synth
+	@echo "== synthesis"
+	$(ORFS) clean_synth
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	@mkdir -p $(OUT)
+	cp $(RESULTS)/1_synth.odb $(OUT)/synth.odb
+	cp $(RESULTS)/1_2_yosys.v $@.tmp
+	$(FLOW_ENV) $(OPENROAD) scripts/report_unit_cells.tcl
+	mv $@.tmp $@
+
+$(OUT)/floorplan.odb: $(OUT)/synth.v $(STAMPS)/floorplan
+	@echo "== scan swap and floorplan"
+	cp $(FLOW_SDC) $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth
+	cp $(RESULTS)/1_synth.odb $(OUT)/synth.odb
+	$(FLOW_ENV) SYNTH_ODB=$(OUT)/synth.odb SCANNED_ODB=$(RESULTS)/1_synth.odb $(OPENROAD) flow/scan_swap.tcl
+	$(FLOW_ENV) $(OPENROAD) flow/outline.tcl
+	$(ORFS) CORE_AREA="$$(sed -n 's/^CORE_AREA=//p' $(WORK)/outline.mk)" \
+		DIE_AREA="$$(sed -n 's/^DIE_AREA=//p' $(WORK)/outline.mk)" do-floorplan
+	cp $(RESULTS)/2_floorplan.odb $@
+
+$(OUT)/gplaced.odb: $(OUT)/floorplan.odb $(STAMPS)/gplace
+	@echo "== global placement and scan stitching"
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	cp $(RESULTS)/3_3_place_gp.odb $@
+
+$(OUT)/placed.odb: $(OUT)/gplaced.odb $(STAMPS)/place
+	@echo "== repair and detailed placement"
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	cp $(RESULTS)/3_place.odb $@
+	cp $(RESULTS)/3_place.sdc $(OUT)/placed.sdc
+
+$(OUT)/cts.odb: $(OUT)/placed.odb $(STAMPS)/cts
+	@echo "== clock tree"
+	$(ORFS) do-cts
+	cp $(RESULTS)/4_cts.odb $@
+
+$(OUT)/routed.odb: $(OUT)/cts.odb $(STAMPS)/route
+	@echo "== routing"
+	$(ORFS) do-route
+	cp $(RESULTS)/5_route.odb $@
+
+$(OUT)/final.gds: $(OUT)/routed.odb $(STAMPS)/final
+	@echo "== final report and GDS"
+	$(ORFS) do-finish do-gds
+	cp $(RESULTS)/6_final.odb $(OUT)/final.odb
+	cp $(RESULTS)/6_final.gds $@
+
+# Early proof on the placed design
+PROOF := $(WORK)/proof
+.PHONY: proof
+proof: $(OUT)/placed.odb
+	@mkdir -p $(PROOF)
+	$(ORFS) run PROOF_DIR=$(CURDIR)/$(PROOF) RUN_LOG_NAME_STEM=proof_timing RUN_SCRIPT=$(CURDIR)/scripts/report_placement_timing.tcl
+	$(ORFS) run PROOF_DIR=$(CURDIR)/$(PROOF) RUN_LOG_NAME_STEM=proof_congestion RUN_SCRIPT=$(CURDIR)/scripts/report_congestion.tcl
+	DESIGN_ODB=$(OUT)/placed.odb IMAGE=$(PROOF)/placed.png QT_QPA_PLATFORM=offscreen $(OPENROAD) scripts/save_layout_image.tcl
+
+# Continuous integration: lock, design and bench checks, the flow through
+# global placement with scan stitched, and the early sign-off on that database
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+# Bench cases from the reference model; check-cases fails when the committed
+# files differ from freshly generated ones
+.PHONY: cases check-cases unit
+cases:
+	python3 model/gen_cases.py
+check-cases:
+	rm -rf $(BUILD)/cases && mkdir -p $(BUILD)/cases
+	python3 tests/model/test_model.py
+	python3 model/gen_cases.py --out $(BUILD)/cases
+	diff -r --exclude='*.log' tests/cases $(BUILD)/cases
+	python3 model/pdaf_model.py tests/cases/*.hex
+
+# Unit benches
+unit:
+	for bench in tests/unit/*/run.sh; do bash $$bench || exit 1; done
+
+.PHONY: ci
+ci: check-cases
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci
+	$(MAKE) --no-print-directory gplace
+	signoff run $(SIGNOFF_CONFIG) --early $(OUT)/gplaced.odb --out $(BUILD)/signoff/early
+	FLOORPLAN_ODB=$(OUT)/floorplan.odb PLACED_ODB=$(OUT)/gplaced.odb FLOW_CONFIG=flow/config.mk \
+		$(OPENROAD) scripts/check_floorplan.tcl
+
+# Project checks on the final layout, beside the sign-off command
+.PHONY: checks
+checks: $(OUT)/final.gds
+	FLOORPLAN_ODB=$(OUT)/floorplan.odb PLACED_ODB=$(OUT)/placed.odb FLOW_CONFIG=flow/config.mk \
+		$(OPENROAD) scripts/check_floorplan.tcl
+	FLOORPLAN_ODB=$(OUT)/floorplan.odb FINAL_ODB=$(OUT)/final.odb $(OPENROAD) scripts/check_utilization.tcl
+	DESIGN_ODB=$(OUT)/final.odb $(OPENROAD) scripts/check_vt_share.tcl
+	for corner in SS FF; do \
+		DESIGN_ODB=$(OUT)/final.odb CORNER=$$corner MODE=func $(OPENROAD) scripts/check_grant_loop.tcl || exit 1; \
+	done
+	scripts/check_reset_x.sh
+
+.PHONY: signoff
+signoff: $(OUT)/final.gds
+	signoff run $(SIGNOFF_CONFIG)
+	$(MAKE) --no-print-directory checks
+
+.PHONY: clean
+clean:
+	rm -rf $(WORK) $(OUT)

@@ -1,0 +1,33 @@
+# Power grid
+
+# Supply connections
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Core grid: rails, straps, and the supply pins on M8 and M9. The M6 straps are
+# cut back to the logic afterwards by pdn_trim.tcl.
+define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+# The M8 straps sit in the gaps between M6 pairs (both repeat every 5.4 um),
+# so each stack from M5 clears the M6 strap of the other net.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 16.2 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 16.2 -offset 2.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# M6 and M8 run parallel, so M8 is reached by via stacks from M5 that leave
+# only pads on M6 and M7. The cut pitches keep the V6 and V8 arrays at the
+# deck's spacing, which the default arrays break.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Bank grids: the core M5 straps cross each bank and land on its M4 rails
+define_pdn_grid -name bank -voltage_domains CORE -macro -cells fakeram_256x64 \
+  -orient {R0 R180 MX MY} -halo {1.0 1.0 1.0 1.0}
+add_pdn_connect -grid bank -layers {M4 M5}

@@ -1,0 +1,62 @@
+# Bank clocks and post-tree repair
+
+source [file join [file dirname [info script]] clock_port.tcl]
+set block [ord::get_db_block]
+
+# Collect the leaf buffers of the core clock tree with their centres
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set output [[$inst findITerm Y] getNet]
+  if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} {
+    continue
+  }
+  set drives_registers 0
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+      set drives_registers 1
+      break
+    }
+  }
+  if {$drives_registers && [clock_port $output] eq "clk"} {
+    set box [$inst getBBox]
+    lappend leaves [list $output [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+}
+if {[llength $leaves] == 0} {
+  utl::error FLW 951 "no leaf buffers found on the core clock tree"
+}
+
+# Hang each bank clock pin on the nearest leaf of the register tree
+foreach entry $::bank_clock_pins {
+  set pin [[lindex $entry 0] findITerm clk]
+  set box [$pin getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  set best_distance 0
+  foreach leaf $leaves {
+    lassign $leaf net x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  $pin connect $best
+  puts [format "bank clock: %s on %s, %.1f um away" [[lindex $entry 0] getName] [$best getName] \
+    [ord::dbu_to_microns $best_distance]]
+}
+
+# Read the constraints again now that port budgets can follow the tree, then
+# repair setup and hold on the propagated clocks
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement

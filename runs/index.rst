@@ -1,0 +1,45 @@
+Runs
+====
+
+One row per run of the flow that decided something. Slack figures are at the slow corner (SS, 0.63 V, 100 C) for setup and at the fast corner for hold, with 5% derates and the specification's uncertainty. At placement the clocks are ideal and the parasitics are estimated from placement. Areas are of the standard cells without fill, taps or SRAMs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 10 10 10 10 10 10 20
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Record
+   * - 1
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 197,832
+     - :doc:`synthesis_sizing` (trial without ABC, 8 correlators)
+   * - 2
+     - detailed placement (failed)
+     - -1,441
+     - -5,674
+     -
+     -
+     -
+     - 123,526
+     - :doc:`placement`
+   * - 3
+     - placement
+     - -43.9
+     - -6,202
+     - -7.4
+     -
+     -
+     - 117,785
+     - :doc:`placement`
