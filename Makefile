@@ -159,7 +159,7 @@ unit:
 
 .PHONY: ci
 ci: check-cases
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
 	$(MAKE) --no-print-directory gplace
 	signoff run $(SIGNOFF_CONFIG) --early $(OUT)/gplaced.odb --out $(BUILD)/signoff/early
 	FLOORPLAN_ODB=$(OUT)/floorplan.odb PLACED_ODB=$(OUT)/gplaced.odb FLOW_CONFIG=flow/config.mk \
