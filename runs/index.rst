@@ -24,7 +24,7 @@ One row per run of the flow that decided something. Slack figures are at the slo
      -
      -
      - 197,832
-     - :doc:`synthesis_sizing` (trial without ABC, 8 correlators)
+     - ``synthesis_sizing.rst`` (trial without ABC, 8 correlators)
    * - 2
      - detailed placement (failed)
      - -1,441
@@ -33,7 +33,7 @@ One row per run of the flow that decided something. Slack figures are at the slo
      -
      -
      - 123,526
-     - :doc:`placement`
+     - ``placement.rst``
    * - 3
      - placement
      - -43.9
@@ -42,4 +42,4 @@ One row per run of the flow that decided something. Slack figures are at the slo
      -
      -
      - 117,785
-     - :doc:`placement`
+     - ``placement.rst``
