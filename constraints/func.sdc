@@ -111,3 +111,12 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 # and the grant return as a group of its own.
 set request_registers [get_cells u_corr*/req_*]
 group_path -name grant_loop -from $request_registers -to $request_registers
+
+# Scan enable across the clocks, in the flow only
+# scan_en carries an input delay on both clocks, so the flow would also time it from clk into the
+# ring_clk flops under the 1.0 ns crossing bound, which its fanout tree cannot meet. The enable is
+# static in functional mode, where sign-off holds it at 0, so that view is cut in the flow alone.
+if {![info exists ::SIGNOFF_MODE]} {
+  set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
+  set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]
+}
