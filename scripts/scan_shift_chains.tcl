@@ -17,7 +17,7 @@ foreach master [lsort -unique [lmap inst [$block getInsts] {[$inst getMaster] ge
     lappend physical $master
   }
 }
-if {![info exists ::env(SCAN_NETLIST_GIVEN)]} {
+if {![info exists ::env(SCAN_NETLIST)]} {
   write_verilog -remove_cells $physical $out_dir/netlist.v
   puts "scan chains: netlist written without [llength $physical] physical-only masters"
 }
@@ -123,7 +123,7 @@ for {set chain 0} {$chain < 9} {incr chain} {
 }
 close $report
 
-# Every scan flop must sit on a chain
+# Check that every scan flop sits on a chain
 set total [dict size $on_chain]
 puts "scan chains: $total of $scan_flops scan flops on chains"
 if {$total != $scan_flops} {

@@ -118,17 +118,23 @@ module scan_shift_tb;
 
         // Flush zeros, then one marker bit to time the chain
         window = length + 64;
-        for (int i = 0; i < window; i++) drive.push_back(1'b0);
+        for (int i = 0; i < window; i++) begin
+          drive.push_back(1'b0);
+        end
         marker = drive.size();
         drive.push_back(1'b1);
-        for (int i = 0; i < window; i++) drive.push_back(1'b0);
+        for (int i = 0; i < window; i++) begin
+          drive.push_back(1'b0);
+        end
 
         // Follow with a random pattern longer than the chain, then filler to push it out
         seed = 32'h5eed0000 + k;
         void'($urandom(seed));
         first = drive.size();
         pattern = length + 100;
-        for (int i = 0; i < pattern + length + 8; i++) drive.push_back(1'($urandom()));
+        for (int i = 0; i < pattern + length + 8; i++) begin
+          drive.push_back(1'($urandom()));
+        end
 
         // Drive on the falling edge and sample what the last rising edge shifted out
         @(negedge shift_clk);
@@ -136,11 +142,15 @@ module scan_shift_tb;
         for (int i = 1; i <= drive.size(); i++) begin
           @(negedge shift_clk);
           seen.push_back(scan_out[k]);
-          if (i < drive.size()) bit_in = drive[i];
-          if (i % 2000 == 0) $display("scan shift: chain %0d, %0d of %0d shifts", k, i, drive.size());
+          if (i < drive.size()) begin
+            bit_in = drive[i];
+          end
+          if (k == 0 && i % 2000 == 0) begin
+            $display("scan shift: %0d of %0d shifts on clk", i, drive.size());
+          end
         end
 
-        // Bit i enters on edge i and leaves on edge i + length - 1
+        // Time the marker, which leaves length - 1 edges after it enters
         baseline = seen[marker - 1];
         measured = -1;
         for (int i = marker; i < marker + window; i++) begin
@@ -179,18 +189,24 @@ module scan_shift_tb;
     wait (loaded);
     longest = 0;
     for (int k = 0; k < CHAINS; k++) begin
-      if (expected_length[k] > longest) longest = expected_length[k];
+      if (expected_length[k] > longest) begin
+        longest = expected_length[k];
+      end
     end
     finished = 1'b0;
     fork
       begin
-        for (int k = 0; k < CHAINS; k++) wait (done[k]);
+        for (int k = 0; k < CHAINS; k++) begin
+          wait (done[k]);
+        end
         finished = 1'b1;
       end
       #((6 * longest + 1000) * 10);
     join_any
     total = 0;
-    for (int k = 0; k < CHAINS; k++) total += errors[k];
+    for (int k = 0; k < CHAINS; k++) begin
+      total += errors[k];
+    end
     if (!finished) begin
       $display("scan shift: FAIL, time-out at %0t", $time);
       $fatal(1);
