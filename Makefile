@@ -172,10 +172,10 @@ checks: $(OUT)/final.gds
 		$(OPENROAD) scripts/check_floorplan.tcl
 	FLOORPLAN_ODB=$(OUT)/floorplan.odb FINAL_ODB=$(OUT)/final.odb $(OPENROAD) scripts/check_utilization.tcl
 	DESIGN_ODB=$(OUT)/final.odb $(OPENROAD) scripts/check_vt_share.tcl
-	for corner in SS FF; do \
-		DESIGN_ODB=$(OUT)/final.odb CORNER=$$corner MODE=func $(OPENROAD) scripts/check_grant_loop.tcl || exit 1; \
-	done
+	scripts/check_timing_targets.sh $(OUT)/final.odb
 	scripts/check_reset_x.sh
+	scripts/check_read_latency.sh
+	scripts/check_scan_shift.sh $(OUT)/final.odb
 
 .PHONY: signoff
 signoff: $(OUT)/final.gds
