@@ -323,7 +323,14 @@ module pdaf_wsched
   assign res_valid = res_valid_raw & ~rst;
   assign ring_out_valid = ring_out_valid_raw & ~ring_rst;
 
-  // count a window as outstanding until its result leaves the port
-  assign result_transfer = res_valid & res_ready;
+  // Count a window as outstanding until its result has left the port. The
+  // transfer is registered first, because res_ready arrives 640 ps into the cycle.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      result_transfer <= 1'b0;
+    end else begin
+      result_transfer <= res_valid & res_ready;
+    end
+  end
 
 endmodule
