@@ -38,6 +38,11 @@ set height [expr {sqrt($core_area / $aspect)}]
 set height [expr {ceil($height / $row_height) * $row_height}]
 set width [expr {$core_area / $height}]
 set width [expr {ceil($width / $site_width) * $site_width}]
+puts [format "outline: 47%% of this netlist would give a core of %.3f x %.3f um" $width $height]
+
+# Use the outline frozen at RTL freeze (47% of the run-3 netlist, commit 96dfb8f)
+set width 448.848
+set height 112.590
 
 set core [format "%.3f %.3f %.3f %.3f" $margin $margin [expr {$margin + $width}] [expr {$margin + $height}]]
 set die [format "%.3f %.3f %.3f %.3f" 0 0 [expr {$width + 2 * $margin}] [expr {$height + 2 * $margin}]]

@@ -19,6 +19,11 @@ foreach name {FLOORPLAN_ODB PLACED_ODB FLOW_CONFIG} {
 
 # Flow settings
 set config [read [open $::env(FLOW_CONFIG)]]
+
+# Read the stage files that the configuration includes
+foreach {line included} [regexp -all -inline -line {^\s*include\s+\$\(FLOW_DIR\)/(\S+)\s*$} $config] {
+  append config "\n" [read [open [file join [file dirname $::env(FLOW_CONFIG)] $included]]]
+}
 proc setting {name} {
   global config
   if {![regexp -line "^\\s*export\\s+$name\\s*\\??=\\s*(\\S.*?)\\s*$" $config -> value]} {
