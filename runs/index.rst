@@ -43,3 +43,12 @@ One row per run of the flow that decided something. Slack figures are at the slo
      -
      - 117,785
      - ``placement.rst``
+   * - 4
+     - global routing
+     - -20.5
+     - -75.7
+     - -30.6
+     - 0
+     -
+     - 134,000 (about, with 16,476 hold buffers)
+     - ``clock_tree.rst``
