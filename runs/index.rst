@@ -50,5 +50,5 @@ One row per run of the flow that decided something. Slack figures are at the slo
      - -30.6
      - 0
      -
-     - 134,000 (about, with 16,476 hold buffers)
+     - 145,104 instances (taps, end caps and 16,476 hold buffers included)
      - ``clock_tree.rst``
