@@ -217,7 +217,7 @@ Words are 16 bits with a valid bit, one per ``ring_clk`` cycle. A packet is a he
      - register
      - Register address.
 
-The first data word carries register bits 31:16 and the second bits 15:0. A write to this node takes effect after the second data word. For a read to this node the two data words are replaced by the register's value as they are forwarded. Packets for other nodes pass unchanged. For three ``ring_clk`` cycles after ``ring_rst_n`` is released the node ignores ``ring_in_valid``.
+The first data word carries register bits 31:16 and the second bits 15:0. A write to this node takes effect after the second data word. For a read to this node the two data words are replaced by the register's value as they are forwarded. Packets for other nodes pass unchanged. For three ``ring_clk`` cycles after the ring reset has passed its synchronizer the node ignores ``ring_in_valid``, so the first word that it takes is the one sampled on the seventh rising edge of ``ring_clk`` after ``ring_rst_n`` rises. A packet of more than three words is acted on for its first three.
 
 Registers
 ---------
@@ -295,6 +295,13 @@ Filter parameters are signed 24-bit values with 14 fraction bits. Bits 31:24 of 
      - Windows evicted.
 
 Registers 0x04 to 0x08 are shadow registers in the ring domain. They reach the filter only through an apply. The counters are snapshots taken in the core and copied to the ring domain by a handshake, so they lag the core by a few ``ring_clk`` cycles. Reads of unlisted addresses return 0.
+
+Reset timing at the ports
+-------------------------
+
+Each reset pin passes a synchronizer of two flops and a register before it reaches the logic, so assertion and release both take effect on the third rising edge of the domain's clock after the pin changes. ``ph_ready``, ``dsc_ready`` and ``res_valid`` are low from that edge while ``rst_n`` is low, and ``ring_out_valid`` likewise for ``ring_rst_n``. After a core reset ``dsc_ready`` stays low until the ring side has sent its staging set again and it has been applied.
+
+A descriptor counts as outstanding from its transfer until the cycle after its result transfers. ``dsc_ready`` is low while 32 are outstanding, so at most 32 descriptors are ever accepted without their results having left the port.
 
 Conflicts and their outcomes
 ----------------------------
