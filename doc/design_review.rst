@@ -54,12 +54,12 @@ First review
      - The plan routed the 512-bit read return on vertical layers. Only M6 runs east-west over an SRAM.
      - medium
      - East-west wiring on M6 over the SRAMs and on M2 and M4 in the logic band, no M6 straps over the SRAM bands.
-     - First placement run: global-route overflow per layer and track use at the centre cut.
+     - Run 4 global routing: no overflow on any layer, M6 17.7% used (``runs/clock_tree.rst``). The track count at the centre cut has not been run yet.
    * - R9
      - The locked cell limit accepts a netlist three times the planned size.
      - medium
      - No change. The limit is a ceiling against a runaway netlist. The cell count is reported against 50,000 with the chosen correlator count.
-     - First synthesis run record.
+     - ``runs/synthesis_sizing.rst``: 123,526 cells at six correlators, with the reason for the count.
 
 Second review
 -------------
