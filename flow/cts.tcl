@@ -61,19 +61,30 @@ foreach depth {1 2 3} {
 }
 set taps $level
 
-# Move every register and clock gate onto the tap of its eighth of the strip
+# Hang the clock gates straight on the taps and the registers one buffer
+# lower, so the gated trees start ahead of the register trees
+set register_nets {}
+for {set index 0} {$index < 8} {incr index} {
+  set x [expr {$left + ($index + 0.5) * $width / 8}]
+  lappend register_nets [trunk_buffer $block $buffer clk_trunk_registers_$index $x $middle [lindex $taps $index]]
+}
 foreach iterm $sinks {
   set box [[$iterm getInst] getBBox]
   set x [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
   set index [expr {min(7, max(0, int(($x - $left) / $width * 8)))}]
   $iterm disconnect
-  $iterm connect [lindex $taps $index]
+  if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+    $iterm connect [lindex $taps $index]
+  } else {
+    $iterm connect [lindex $register_nets $index]
+  }
 }
 
-# Let the tree builder work below the taps, below each clock gate and on the ring clock
+# Let the tree builder work below the register buffers, below each clock gate
+# and on the ring clock
 set tree_nets {}
-foreach tap $taps {
-  lappend tree_nets [$tap getName]
+foreach net $register_nets {
+  lappend tree_nets [$net getName]
 }
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {

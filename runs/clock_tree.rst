@@ -49,7 +49,7 @@ M6, the only horizontal layer over the SRAMs, is 17.7% used over the whole block
 Next
 ----
 
-A second tree was built from the same placement with the tree builder's own clustering and no trunk, to compare the spread between gated and free branches. It found 6,665 hold endpoints but a total of -45 ns against -145 ns for the trunk. Which tree the flow keeps follows from that comparison at detailed routing. Either way the scan chains should be stitched within each clock gate's branch before crossing to the next, so that scan-in paths do not span branches.
+A second tree was built from the same placement with the tree builder's own clustering and no trunk (``-sink_clustering_enable -repair_clock_nets``, the same buffers, the same SRAM clock handling), to compare the spread between gated and free branches. Its skew report gave 275 ps (467 ps at ``u_sched/issue[5]`` against 227 ps at a correlator's clock-gate pin), and hold repair found 6,665 endpoints with a total of -45 ns against -145 ns for the trunk, and inserted 9,649 hold buffers (2.9% of the area) against 16,476. That run was stopped after the tree to leave the cores to the trunk run's detailed routing, so the stock tree was not routed. The trunk was then changed to hang the clock gates directly on the eight taps and the registers one buffer lower, so that the gated trees start ahead of the register trees; a trial of that change on the run-3 placement gave 320 ps of spread before repair, and it has not been routed either. Either way the scan chains should be stitched within each clock gate's branch before crossing to the next, so that scan-in paths do not span branches.
 
 .. list-table::
    :header-rows: 1
