@@ -54,7 +54,7 @@ First review
      - The plan routed the 512-bit read return on vertical layers. Only M6 runs east-west over an SRAM.
      - medium
      - East-west wiring on M6 over the SRAMs and on M2 and M4 in the logic band, no M6 straps over the SRAM bands.
-     - Run 4 global routing: no overflow on any layer, M6 17.7% used (``runs/clock_tree.rst``). The track count at the centre cut has not been run yet.
+     - Global route of the run-3 placement: no overflow on any layer, track use at the centre cut M2 62%, M4 31%, M6 7%, and through bank 3 M6 22% (``runs/placement.rst``). Run 4 global routing: no overflow (``runs/clock_tree.rst``).
    * - R9
      - The locked cell limit accepts a netlist three times the planned size.
      - medium

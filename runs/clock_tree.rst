@@ -44,7 +44,7 @@ Global routing on M2 to M7 left no overflow::
     M7              949308           893            0.09%             0 /  0 /  0
     Total          6992867       1548539           22.14%             0 /  0 /  0
 
-M6, the only horizontal layer over the SRAMs, is 17.7% used over the whole block. The track count at the centre cut (``scripts/report_congestion.tcl``) was not run on this database.
+M6, the only horizontal layer over the SRAMs, is 17.7% used over the whole block. The track count at the column cuts was taken on the run-3 placement (``placement.rst``) and not again on this database.
 
 Next
 ----

@@ -40,4 +40,14 @@ The worst setup slack at SS is -43.9 ps, within 5% of the period (-59 ps), so no
 .. image:: img/placement_run3.png
    :width: 100%
 
-Not checked at this stage: global-route congestion and the track use at the centre cut, which the back-end run from this placement reports at global route.
+A global route of the run-3 placement with ``scripts/report_congestion.tcl`` (M2 to M7, the platform's layer adjustment) left no overflow on any layer. Its track use at two column cuts, counted from the route guides against the tracks left after the SRAMs' M1 to M4 obstruction, with the power straps not subtracted::
+
+    cut     layer     wires   tracks     use
+    centre  M2         1949     3127   62.3%
+    centre  M4          728     2345   31.0%
+    centre  M6          122     1759    6.9%
+    bank    M2         1241     1960   63.3%
+    bank    M4          621     1470   42.2%
+    bank    M6          395     1759   22.5%
+
+The centre cut runs through the logic band between two bank columns, and the bank cut through the middle of bank 3, where only M6 of the horizontal layers is open above the SRAM. The read return therefore crosses the centre mostly on M2 and M4, and M6 over a bank is a fifth used. The M6 straps, which cover about 14% of M6 over the logic band and none over the SRAMs, are not subtracted in the centre figures.
