@@ -44,6 +44,16 @@ Global routing on M2 to M7 left no overflow::
     M7              949308           893            0.09%             0 /  0 /  0
     Total          6992867       1548539           22.14%             0 /  0 /  0
 
+The repair after global routing, with global-route parasitics, found 711 setup and 1,585 hold endpoints and inserted 2,280 more hold buffers. Its report afterwards::
+
+    global route report_tns
+    tns max 0.00
+    global route report_wns
+    wns max 0.00
+    worst slack max 0.03
+
+So setup at SS is met at global route by 0.03 ps, with hold repaired to its 10 ps margin. Detailed routing started from this database and had not finished when this record was written.
+
 M6, the only horizontal layer over the SRAMs, is 17.7% used over the whole block. The track count at the column cuts was taken on the run-3 placement (``placement.rst``) and not again on this database.
 
 Next
@@ -75,7 +85,11 @@ A second tree was built from the same placement with the tree builder's own clus
      - +318 ps
      - +274 ps
      - -44 ps
+   * - Setup WNS at SS after global-route repair
+     -
+     - +0.03 ps
+     -
    * - Hold buffers
      - 0
-     - 16,476
+     - 16,476 after the tree, 18,756 after global routing
      -

@@ -45,9 +45,9 @@ One row per run of the flow that decided something. Slack figures are at the slo
      - ``placement.rst``
    * - 4
      - global routing
-     - -20.5
-     - -75.7
-     - -30.6
+     - +0.03 (-20.5 after the tree)
+     - 0 (-75.7 after the tree)
+     - +10 after repair (-30.6 after the tree)
      - 0
      -
      - 145,104 instances (taps, end caps and 16,476 hold buffers included)
