@@ -40,7 +40,7 @@ SYNTH_INPUTS := $(RTL) flow/config.mk scripts/report_unit_cells.tcl
 FLOORPLAN_INPUTS := $(STAMPS)/synth $(FLOW_SDC) flow/floorplan.mk flow/outline.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/pdn_trim.tcl flow/scan_swap.tcl
 GPLACE_INPUTS := $(STAMPS)/floorplan flow/scan_stitch.tcl flow/clock_port.tcl
 PLACE_INPUTS := $(STAMPS)/gplace
-CTS_INPUTS := $(STAMPS)/place flow/backend.mk flow/cts.tcl flow/post_cts.tcl flow/clock_port.tcl
+CTS_INPUTS := $(STAMPS)/place flow/backend.mk flow/cts.tcl flow/post_cts.tcl
 ROUTE_INPUTS := $(STAMPS)/cts flow/route.tcl
 FINAL_INPUTS := $(STAMPS)/route flow/final.tcl
 

@@ -1,9 +1,29 @@
 # Bank clocks and post-tree repair
 
-source [file join [file dirname [info script]] clock_port.tcl]
 set block [ord::get_db_block]
 
-# Collect the leaf buffers of the core clock tree with their centres
+# Tell whether a clock net hangs, through buffers only, on a register trunk
+# buffer, so that no bank is clocked from behind a clock gate
+proc on_register_tree {net} {
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    if {[string match clk_trunk_registers_* [$net getName]]} {
+      return 1
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
+# Collect the leaf buffers of the register trees with their centres
 set leaves {}
 foreach inst [$block getInsts] {
   if {![string match BUF* [[$inst getMaster] getName]]} {
@@ -20,7 +40,7 @@ foreach inst [$block getInsts] {
       break
     }
   }
-  if {$drives_registers && [clock_port $output] eq "clk"} {
+  if {$drives_registers && [on_register_tree $output]} {
     set box [$inst getBBox]
     lappend leaves [list $output [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   }
