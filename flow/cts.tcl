@@ -34,6 +34,19 @@ proc trunk_buffer {block master name x y input} {
   return $output
 }
 
+# Reach a trunk buffer through evenly spaced repeaters, one every 60 um at
+# most, so the tree builder finds no long trunk wire to repair on one side only
+proc trunk_branch {block master name from_x from_y x y input} {
+  set length [expr {abs($x - $from_x) + abs($y - $from_y)}]
+  set repeaters [expr {max(0, int(ceil($length / 60.0)) - 1)}]
+  for {set step 1} {$step <= $repeaters} {incr step} {
+    set fraction [expr {double($step) / ($repeaters + 1)}]
+    set input [trunk_buffer $block $master ${name}_repeater_$step \
+      [expr {$from_x + $fraction * ($x - $from_x)}] [expr {$from_y + $fraction * ($y - $from_y)}] $input]
+  }
+  return [trunk_buffer $block $master $name $x $y $input]
+}
+
 # Build a balanced binary trunk along the strip: a root buffer over the clk pin
 # at the south edge, then two, four and eight buffers at the centres of halves,
 # quarters and eighths of the core, all at mid-height.
@@ -49,15 +62,22 @@ set root_y [expr {double([$core yMin]) / $dbu + 0.27}]
 
 set sinks [$clock_net getITerms]
 set level [list [trunk_buffer $block $buffer clk_trunk_root $root_x $root_y $clock_net]]
+set level_x [list $root_x]
+set level_y $root_y
 foreach depth {1 2 3} {
   set count [expr {1 << $depth}]
   set next {}
+  set next_x {}
   for {set index 0} {$index < $count} {incr index} {
     set x [expr {$left + ($index + 0.5) * $width / $count}]
-    set parent [lindex $level [expr {$index / 2}]]
-    lappend next [trunk_buffer $block $buffer clk_trunk_${depth}_$index $x $middle $parent]
+    set parent [expr {$index / 2}]
+    lappend next [trunk_branch $block $buffer clk_trunk_${depth}_$index \
+      [lindex $level_x $parent] $level_y $x $middle [lindex $level $parent]]
+    lappend next_x $x
   }
   set level $next
+  set level_x $next_x
+  set level_y $middle
 }
 set taps $level
 
@@ -80,10 +100,11 @@ foreach iterm $sinks {
   }
 }
 
-# Let the tree builder work below the register buffers, below each clock gate
-# and on the ring clock
+# Let the tree builder work below each tap, register buffer and clock gate,
+# and on the ring clock. A tap carries some 30 clock gates spread over its
+# eighth of the strip, which a bare tap drives with far too slow an edge.
 set tree_nets {}
-foreach net $register_nets {
+foreach net [concat $taps $register_nets] {
   lappend tree_nets [$net getName]
 }
 foreach inst [$block getInsts] {
