@@ -16,6 +16,33 @@ proc serpentine {flops} {
   return [concat $outward $inward]
 }
 
+# Order a chain branch by branch: flops that share a clock net (one clock
+# gate's output, or the free core clock) follow one another, each branch as
+# its own loop, branches from west to east by their centre. A shift path then
+# crosses between branches, whose arrivals differ by the gate's delay, only
+# once per branch. (Run 5, stitched by location alone, needed 17,216 of its
+# 18,348 hold buffers on paths into scan inputs.)
+proc branch_order {flops} {
+  set branches [dict create]
+  foreach flop $flops {
+    set net [[[lindex $flop 0] findITerm CLK] getNet]
+    dict lappend branches [$net getName] $flop
+  }
+  set centres {}
+  dict for {name members} $branches {
+    set sum 0.0
+    foreach flop $members {
+      set sum [expr {$sum + [lindex $flop 1]}]
+    }
+    lappend centres [list $name [expr {$sum / [llength $members]}]]
+  }
+  set ordered {}
+  foreach entry [lsort -real -index 1 $centres] {
+    set ordered [concat $ordered [serpentine [dict get $branches [lindex $entry 0]]]]
+  }
+  return [list $ordered [dict size $branches]]
+}
+
 # Return the net on a flop output, creating one if the output is open
 proc output_net {block inst} {
   set iterm [$inst findITerm QN]
@@ -78,7 +105,7 @@ lappend groups [dict get $domains ring_clk]
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 set order [open $::env(REPORTS_DIR)/scan_order.txt w]
 for {set chain 0} {$chain < [llength $groups]} {incr chain} {
-  set flops [serpentine [lindex $groups $chain]]
+  lassign [branch_order [lindex $groups $chain]] flops branches
   if {[llength $flops] == 0} {
     utl::error FLW 932 "scan chain $chain is empty"
   }
@@ -107,8 +134,8 @@ for {set chain 0} {$chain < [llength $groups]} {incr chain} {
   $scan_out connect $previous
   remove_dead_drivers $old_net
 
-  set line [format "chain %d: %d flops, about %.0f um of scan wire, %s to %s" $chain [llength $flops] \
-    $length [[lindex $flops 0 0] getName] [[lindex $flops end 0] getName]]
+  set line [format "chain %d: %d flops on %d clock branches, about %.0f um of scan wire, %s to %s" $chain \
+    [llength $flops] $branches $length [[lindex $flops 0 0] getName] [[lindex $flops end 0] getName]]
   puts "scan stitch: $line"
   puts $report $line
 }
