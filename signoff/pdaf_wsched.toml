@@ -2,6 +2,9 @@
 
 include = "signoff/pdaf_wsched.limits.toml"
 design = "design.json"
+# About 145,000 instances after routing, near three times the planned size:
+# every tool gets three times its usual time
+patience = 3
 
 [files]
 synth = "build/pdaf_wsched/synth.v"
