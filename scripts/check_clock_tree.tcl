@@ -19,6 +19,9 @@ proc tree_pins {port_name} {
   while {[llength $nets] > 0} {
     set net [lindex $nets 0]
     set nets [lrange $nets 1 end]
+    if {$net eq "NULL" || $net eq ""} {
+      continue
+    }
     set name [get_full_name $net]
     if {[dict exists $seen $name]} {
       continue
