@@ -41,8 +41,10 @@ FLOORPLAN_INPUTS := $(STAMPS)/synth $(FLOW_SDC) flow/floorplan.mk flow/outline.t
 GPLACE_INPUTS := $(STAMPS)/floorplan flow/scan_stitch.tcl flow/clock_port.tcl
 PLACE_INPUTS := $(STAMPS)/gplace
 CTS_INPUTS := $(STAMPS)/place flow/backend.mk flow/cts.tcl flow/post_cts.tcl
-ROUTE_INPUTS := $(STAMPS)/cts flow/route.tcl
-FINAL_INPUTS := $(STAMPS)/route flow/final.tcl
+GRT_INPUTS := $(STAMPS)/cts flow/route.tcl
+ROUTE_INPUTS := $(STAMPS)/grt
+ECO_INPUTS := $(STAMPS)/route flow/eco.tcl
+FINAL_INPUTS := $(STAMPS)/eco flow/final.tcl
 
 # Rewrite a stamp only when the hash of its inputs changes, so make redoes a
 # stage on a change of content and never on a change of date alone.
@@ -65,20 +67,26 @@ $(STAMPS)/place: FORCE $(STAMPS)/gplace
 	$(call content_stamp,$(PLACE_INPUTS))
 $(STAMPS)/cts: FORCE $(STAMPS)/place
 	$(call content_stamp,$(CTS_INPUTS))
-$(STAMPS)/route: FORCE $(STAMPS)/cts
+$(STAMPS)/grt: FORCE $(STAMPS)/cts
+	$(call content_stamp,$(GRT_INPUTS))
+$(STAMPS)/route: FORCE $(STAMPS)/grt
 	$(call content_stamp,$(ROUTE_INPUTS))
-$(STAMPS)/final: FORCE $(STAMPS)/route
+$(STAMPS)/eco: FORCE $(STAMPS)/route
+	$(call content_stamp,$(ECO_INPUTS))
+$(STAMPS)/final: FORCE $(STAMPS)/eco
 	$(call content_stamp,$(FINAL_INPUTS))
 
 # Stages
-.PHONY: all gds synth floorplan gplace place cts route final
+.PHONY: all gds synth floorplan gplace place cts grt route eco final
 all gds: final
 synth: $(OUT)/synth.v
 floorplan: $(OUT)/floorplan.odb
 gplace: $(OUT)/gplaced.odb
 place: $(OUT)/placed.odb
 cts: $(OUT)/cts.odb
+grt: $(OUT)/grt.odb
 route: $(OUT)/routed.odb
+eco: $(OUT)/eco.odb
 final: $(OUT)/final.gds
 
 $(OUT)/synth.v: $(STAMPS)/synth
@@ -118,12 +126,28 @@ $(OUT)/cts.odb: $(OUT)/placed.odb $(STAMPS)/cts
 	$(ORFS) do-cts
 	cp $(RESULTS)/4_cts.odb $@
 
-$(OUT)/routed.odb: $(OUT)/cts.odb $(STAMPS)/route
-	@echo "== routing"
-	$(ORFS) do-route
+$(OUT)/grt.odb: $(OUT)/cts.odb $(STAMPS)/grt
+	@echo "== global routing and repair"
+	$(ORFS) do-5_1_grt
+	cp $(RESULTS)/5_1_grt.odb $@
+
+$(OUT)/routed.odb: $(OUT)/grt.odb $(STAMPS)/route
+	@echo "== detailed routing"
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(RESULTS)/5_route.odb $@
 
-$(OUT)/final.gds: $(OUT)/routed.odb $(STAMPS)/final
+# The last violations are repaired on the routed database with extracted
+# parasitics; the final stage then starts from the repaired database
+$(OUT)/eco.odb: $(OUT)/routed.odb $(STAMPS)/eco
+	@echo "== ECO on the routed database"
+	rm -f $(RESULTS)/5_4_eco.odb
+	cp $(OUT)/routed.odb $(RESULTS)/5_route.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+		ECO_OUT=$(CURDIR)/$(RESULTS)/5_4_eco.odb ECO_REPORT=$(CURDIR)/$(REPORTS)/eco.txt
+	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
+	cp $(RESULTS)/5_4_eco.odb $@
+
+$(OUT)/final.gds: $(OUT)/eco.odb $(STAMPS)/final
 	@echo "== final report and GDS"
 	$(ORFS) do-finish do-gds
 	cp $(RESULTS)/6_final.odb $(OUT)/final.odb
@@ -176,6 +200,24 @@ checks: $(OUT)/final.gds
 	scripts/check_reset_x.sh
 	scripts/check_read_latency.sh
 	scripts/check_scan_shift.sh $(OUT)/final.odb
+
+# Hand-off views from the routed database: GDS, abstract, one timing model per
+# corner (each written in a session of its own, from the SDC without its port
+# driving cells), netlist, parasitics and the constraints by mode
+VIEWS := $(BUILD)/views
+.PHONY: views
+views: $(OUT)/final.gds
+	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
+	cp $(OUT)/final.gds $(VIEWS)/pdaf_wsched.gds
+	DESIGN_ODB=$(OUT)/final.odb CORNER=SS SPEF=$(VIEWS)/extracted.spef VIEWS_DIR=$(VIEWS) ABSTRACT=1 \
+		$(OPENROAD) scripts/write_views.tcl
+	for corner in TT FF; do \
+		DESIGN_ODB=$(OUT)/final.odb CORNER=$$corner SPEF=$(VIEWS)/extracted.spef VIEWS_DIR=$(VIEWS) \
+			$(OPENROAD) scripts/write_views.tcl || exit 1; \
+	done
+	rm -f $(VIEWS)/extracted.spef $(VIEWS)/func_no_driving_cell.sdc
+	cp constraints/func.sdc $(VIEWS)/pdaf_wsched_func.sdc
+	cp constraints/shift.sdc $(VIEWS)/pdaf_wsched_shift.sdc
 
 .PHONY: signoff
 signoff: $(OUT)/final.gds

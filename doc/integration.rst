@@ -6,7 +6,7 @@ Integration notes
 Views
 -----
 
-``make views`` builds the hand-off views from the routed database into ``build/views``:
+``make views`` builds the hand-off views from the final database into ``build/views`` (``scripts/write_views.tcl``, one OpenROAD session per corner):
 
 .. list-table::
    :header-rows: 1
@@ -18,12 +18,12 @@ Views
      - Layout, with the eight SRAM abstracts merged from the ASAP7 platform's GDS.
    * - ``pdaf_wsched.lef``
      - Abstract: outline, pins, obstructions on M1 to M7, supply pins on M8 and M9.
-   * - ``pdaf_wsched_slow.lib``, ``pdaf_wsched_fast.lib``
-     - Timing models at SS 0.63 V 100 C and FF, each written in a session with one corner loaded.
+   * - ``pdaf_wsched_slow.lib``, ``pdaf_wsched_typical.lib``, ``pdaf_wsched_fast.lib``
+     - Timing models at the SS, TT and FF corners of the ASAP7 libraries, each written in a session with one corner loaded, in the functional mode, from the block's constraints without their port driving cells (a driving cell on the clock port would be counted into every arc).
    * - ``pdaf_wsched.v``
      - Final netlist, scan chains included.
-   * - ``pdaf_wsched_slow.spef``, ``pdaf_wsched_fast.spef``
-     - Extracted parasitics.
+   * - ``pdaf_wsched.spef``
+     - Parasitics extracted from the final layout with the platform's extraction rules, which have one model; every corner uses it.
    * - ``pdaf_wsched_func.sdc``, ``pdaf_wsched_shift.sdc``
      - The block's constraints by mode.
 
