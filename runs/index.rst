@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row per run of the flow that decided something. Slack figures are at the slow corner (SS, 0.63 V, 100 C) for setup and at the fast corner for hold, with 5% derates and the specification's uncertainty. At placement the clocks are ideal and the parasitics are estimated from placement. Areas are of the standard cells without fill, taps or SRAMs.
+One row per run of the flow that decided something. From run 5 on, the slack at global routing is the flow's own metric after its repair (``5_1_grt.json``). Slack figures are at the slow corner (SS, 0.63 V, 100 C) for setup and at the fast corner for hold, with 5% derates and the specification's uncertainty. At placement the clocks are ideal and the parasitics are estimated from placement. Areas are of the standard cells without fill, taps or SRAMs.
 
 .. list-table::
    :header-rows: 1
@@ -52,3 +52,21 @@ One row per run of the flow that decided something. Slack figures are at the slo
      -
      - 145,104 instances (taps, end caps and 16,476 hold buffers included)
      - ``clock_tree.rst``
+   * - 5
+     - global routing; detailed routing started
+     - -0.47 (-46.5 after the tree)
+     - -0.47
+     - +8.2 (18,847 hold buffers)
+     - 0
+     -
+     - 149,119 instances
+     - ``run6.rst`` (comparison); clock pin slew up to 740 ps
+   * - 6
+     - global routing (clean checkout)
+     - -0.61 (-92.5 after the tree)
+     - -1.97
+     - +10.0 (5,057 hold buffers)
+     - 0
+     -
+     - 133,610 instances
+     - ``run6.rst``

@@ -1,0 +1,66 @@
+Run 6: clean checkout, chains stitched by clock branch, taps given to the tree builder
+========================================================================================
+
+Run 6 is the first run of the flow from a fresh clone of the repository, stage by stage with ``make NUM_CORES=4 synth floorplan gplace place cts grt``, on the frozen RTL (commit c437fb9) and the flow of commits a9a77bc, 03f0bb0 and c78084e. It was stopped after global routing this session, because detailed routing takes about 45 GB and run 5's detailed routing held that memory at the time.
+
+What changed against run 5, and why
+-----------------------------------
+
+* Scan chains are stitched clock branch by clock branch (``flow/scan_stitch.tcl``): flops on one clock net follow one another, each branch as its own loop, branches west to east. In run 5's global-route database, 17,216 of the 18,348 hold buffers reached scan inputs, because chains stitched by location alone stepped between gated and free branches at almost every flop. Each chain now crosses 1 to 71 branches; scan wire rose from about 47,800 um to about 79,000 um over the nine chains (the stitch report's estimate).
+* The tree builder now works on each trunk tap net too, and trunk branches longer than 60 um get repeaters (``flow/cts.tcl``). In run 5 about 30 clock gates hung on each bare tap, and their clock pins saw 330 to 740 ps of slew against the 85 ps in the SDC.
+
+Stage times
+-----------
+
+Wall-clock times from the run's log, 4 threads, 15-core machine shared with run 5's detailed routing (8 threads) from 04:05:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20
+
+   * - Stage
+     - Time
+   * - synthesis (``make synth``)
+     - 668 s
+   * - scan swap and floorplan
+     - 285 s
+   * - global placement and scan stitching
+     - 989 s
+   * - repair and detailed placement
+     - 813 s
+   * - clock tree and post-tree repair
+     - 1,062 s
+   * - global routing and repair (pin access 1,166 s of it)
+     - 2,863 s
+
+Detailed routing, the final stage and ``signoff run`` have not run on this database yet, so ``make signoff`` from a clean checkout has not completed.
+
+Clock tree and repair
+---------------------
+
+After the tree, with placement parasitics and propagated clocks, the repair in ``flow/post_cts.tcl`` read these lines (``4_1_cts.log``)::
+
+    [INFO RSZ-0094] Found 620 endpoints with setup violations.
+         0* | ... |  -92.509 |   -18131.7 |   -25741.4 |    620 | u_track/u_filter/next00\[6\]\[17\]$_DFFE_PP_/D
+      final | ... |    0.027 |   -17012.2 |        0.0 |      0 | u_track/u_filter/next00\[1\]\[19\]$_DFFE_PP_/D
+    [INFO RSZ-0046] Found 2089 endpoints with hold violations.
+          0 | ... | -156.479 | -20390.484 | u_corr[1]/window_queue[65]$_DFFE_PP_/SI
+      final | ... |   10.001 |      0.000 | u_corr[3]/input_data[29]$_DFF_P_/D
+    [INFO RSZ-0032] Inserted 4327 hold buffers.
+
+Run 5's same step needed 15,678 hold buffers and ended with hold unmet (RSZ-0064). Global routing then found 518 hold endpoints and added 730 buffers, for 5,057 in all against run 5's 18,847. Design area at global routing is 24,635 um2 (48.7% of the core) against run 5's 25,757 um2 (51%), with 133,610 instances.
+
+Global routing (``5_1_grt.log``) left no overflow, 22.2% of the resources used::
+
+    Total          6992672       1553802           22.22%             0 /  0 /  0
+
+and the flow's metrics after its repair read setup WNS -0.61 ps (TNS -1.97 ps) and hold WNS +10.0 ps, with a clock skew of 287 ps in the flow's report.
+
+The project's clock check (``scripts/check_clock_tree.tcl`` with ``TREE_BUILT=1``, SS, func, placement parasitics from the platform's wire estimates) on the global-route database::
+
+    FAIL clk func SS: 28120 tree pins, worst slew 127.7 ps at clkbuf_leaf_40_u_corr[0]/gated_clk/A, limit 85 ps, 111 over
+    FAIL clk SS: insertion 330.0 / 431.8 / 558.3 ps (min / mean / max) over 18892 flops, skew 228.3 ps, limit 58.8 ps, SRAM clock pins 401.5 to 541.6 ps
+    FAIL ring_clk func SS: 551 tree pins, worst slew 132.6 ps at clkbuf_leaf_27_ring_clk/A, limit 85 ps, 15 over
+    ok   ring_clk SS: insertion 350.5 / 413.2 / 483.8 ps (min / mean / max) over 391 flops, skew 133.3 ps, limit 250.0 ps
+
+against run 5's tree on the same check: worst clk slew 699.8 ps (183 pins over) and 372.6 ps of skew. The clock gates' pins are now near the limit; the pins still over it are the inputs of the tree builder's own leaf buffers, which it drives over long wires. Whether they stay over once the clock nets are routed on the upper layers is open until run 6 is routed.
