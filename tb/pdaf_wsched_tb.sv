@@ -276,6 +276,13 @@ module pdaf_wsched_tb;
     .errors  (ring_errors)
   );
 
+  // The reset synchronizers are bypassed in test mode, so the pin closes the ports before the next edge
+  always @(posedge clk) begin
+    if (test_mode && !rst_n && (ph_ready || dsc_ready || res_valid))
+      report_error($sformatf("test mode: port open at a clk edge with rst_n low (ph_ready %b, dsc_ready %b, res_valid %b)",
+                             ph_ready, dsc_ready, res_valid));
+  end
+
   // core traffic state
   beat_t beat_queue[$];
   logic [63:0] descriptor_queue[$];
@@ -1048,6 +1055,96 @@ module pdaf_wsched_tb;
       report_error($sformatf("case %s ended before the reset could be applied in mid-traffic", name));
   endtask
 
+  // test mode
+  // Give all eight samples of a word one value, different from the neighbouring words
+  function automatic logic [63:0] flat_word(input int unsigned row, input int unsigned word);
+    return {8{8'(37 * word + 101 * row + 13)}};
+  endfunction
+
+  task automatic load_flat_band();
+    for (int row = 0; row < NUM_SLOTS; row++)
+      for (int word = 0; word < ROW_WORDS; word++)
+        beat_queue.push_back('{row: row[11:0], col: word[6:0], data: flat_word(row, word)});
+    while (beat_queue.size() > 0 || ph_valid)
+      @(posedge clk);
+  endtask
+
+  // With its clock gate forced open, every entry of a correlator's alignment
+  // buffer takes each word as it returns, so a step compares samples of one
+  // word. On the flat band every sum is then zero, and the fit gives the first
+  // hypothesis with the edge flag. In functional mode each window below has
+  // its unique minimum at shift 0, away from the first hypothesis.
+  task automatic send_flat_window(input logic [2:0] subject, input logic [8:0] x0, input logic [11:0] y0,
+                                  input logic [5:0] width_words_m1, input logic [3:0] height_m1,
+                                  input logic signed [7:0] sbase, input logic [1:0] passes_m1);
+    descriptor_t descriptor;
+    logic [63:0] result;
+    logic signed [23:0] defocus;
+
+    descriptor = make_descriptor(subject, x0, y0, width_words_m1, height_m1, sbase, passes_m1);
+    descriptor.init = 1'b1;
+    defocus = {{16{sbase[7]}}, sbase};
+    result = flag_result(subject, FLAG_INIT);
+    result[RESULT_FLAGS_LSB + FLAG_EDGE] = 1'b1;
+    result[23:0] = defocus <<< FRACTION_BITS;
+    expect_queue.push_back(result);
+    descriptor_queue.push_back(descriptor);
+  endtask
+
+  task automatic play_flat_windows(input string context_text);
+    int unsigned errors_before;
+
+    errors_before = total_errors();
+    matched_play = 0;
+    send_flat_window(3'd0, 9'd64, 12'd0, 6'd15, 4'd7, -8'sd4, 2'd0);
+    send_flat_window(3'd1, 9'd130, 12'd0, 6'd3, 4'd15, -8'sd12, 2'd1);
+    send_flat_window(3'd2, 9'd201, 12'd9, 6'd1, 4'd3, -8'sd20, 2'd3);
+    send_flat_window(3'd3, 9'd303, 12'd14, 6'd7, 4'd1, -8'sd1, 2'd0);
+    send_flat_window(3'd4, 9'd40, 12'd2, 6'd63, 4'd11, -8'sd8, 2'd1);
+    send_flat_window(3'd5, 9'd482, 12'd3, 6'd2, 4'd5, -8'sd6, 2'd1);
+    while (outstanding > 0 || descriptor_queue.size() > 0 || dsc_valid || expect_queue.size() > 0)
+      @(posedge clk);
+    if (result_queue.size() != 0)
+      report_error($sformatf("%s: %0d results beyond the flat windows", context_text, result_queue.size()));
+    if (total_errors() == errors_before)
+      progress($sformatf("%s: 6 windows on the flat band gave zero curves", context_text));
+  endtask
+
+  // Apply the core reset through the bypass, then run windows with every clock gate open
+  task automatic test_mode_checks();
+    progress("test mode: core reset through the synchronizer bypass");
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    repeat (4) @(posedge clk);
+    if (ph_ready !== 1'b1 || dsc_ready !== 1'b1)
+      report_error($sformatf("test mode: ph_ready %b, dsc_ready %b before the reset, so its gating is not seen",
+                             ph_ready, dsc_ready));
+    random_phase(period_ns);
+    core_reset(RESET_NS);
+
+    // Check the port opens at the first edge after the pin rises, without the synchronizer's delay
+    repeat (2) @(posedge clk);
+    if (ph_ready !== 1'b1)
+      report_error("test mode: ph_ready still low at the second clk edge after rst_n rose");
+    wait_params_valid("core reset in test mode");
+
+    // Run the flat windows with test_mode alone, then with both shift-mode pins
+    scan_en = 1'b0;
+    load_flat_band();
+    play_flat_windows("test_mode alone");
+    scan_en = 1'b1;
+    play_flat_windows("test_mode and scan_en");
+    check_counters("test mode");
+
+    // Return to the functional mode through a core reset and replay the case
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    core_reset(RESET_NS);
+    restore_defaults();
+    play_case(case_name);
+    check_counters("after test mode");
+  endtask
+
   // tests
   task automatic test_case_file();
     play_case(case_name);
@@ -1147,6 +1244,8 @@ module pdaf_wsched_tb;
     restore_defaults();
     play_case(case_name);
     check_counters("after resets in the apply handshake");
+
+    test_mode_checks();
   endtask
 
   task automatic test_ring();
