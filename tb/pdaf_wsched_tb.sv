@@ -1112,9 +1112,9 @@ module pdaf_wsched_tb;
 
   // Apply the core reset through the bypass, then run windows with every clock gate open
   task automatic test_mode_checks();
+    // Keep scan_en low: on the netlist with chains it would shift every flop
     progress("test mode: core reset through the synchronizer bypass");
     test_mode = 1'b1;
-    scan_en = 1'b1;
     repeat (4) @(posedge clk);
     if (ph_ready !== 1'b1 || dsc_ready !== 1'b1)
       report_error($sformatf("test mode: ph_ready %b, dsc_ready %b before the reset, so its gating is not seen",
@@ -1128,17 +1128,13 @@ module pdaf_wsched_tb;
       report_error("test mode: ph_ready still low at the second clk edge after rst_n rose");
     wait_params_valid("core reset in test mode");
 
-    // Run the flat windows with test_mode alone, then with both shift-mode pins
-    scan_en = 1'b0;
+    // Run the flat windows with every clock gate forced open
     load_flat_band();
-    play_flat_windows("test_mode alone");
-    scan_en = 1'b1;
-    play_flat_windows("test_mode and scan_en");
+    play_flat_windows("test mode");
     check_counters("test mode");
 
     // Return to the functional mode through a core reset and replay the case
     test_mode = 1'b0;
-    scan_en = 1'b0;
     core_reset(RESET_NS);
     restore_defaults();
     play_case(case_name);
