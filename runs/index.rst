@@ -60,7 +60,7 @@ One row per run of the flow that decided something. From run 5 on, the slack at 
      - 0
      -
      - 149,119 instances
-     - ``run6.rst`` (comparison); clock pin slew up to 740 ps
+     - ``run5.rst``; clock pin slew up to 700 ps
    * - 6
      - global routing (clean checkout)
      - -0.61 (-92.5 after the tree)
