@@ -35,7 +35,13 @@ Detailed routing runs with 8 threads and needs about 45 GB, nearly all of the ma
      - 8,419
      - about 90 min
    * - 2
-     - 6,273 at 80%
-     - over 60 min
+     - 6,558
+     - 80 min
+   * - 3
+     - 616
+     - about 25 min
+   * - 4
+     - 273
+     - under 15 min
 
-The run was still in detailed routing when this record was written, so the final database, the GDS and the whole sign-off run on it are not yet here.
+After iteration 2 the remaining violations lay nearly all on M2 and M3 (1,720 end-of-line keep-outs on M2, 900 spacing on M3, 461 spacing on M1), which led to the new layer adjustments of run 6. From iteration 3 the router works only near the markers and converges quickly. The run was still in detailed routing when this record was written, so the final database, the GDS and the whole sign-off run on it are not yet here.

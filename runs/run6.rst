@@ -1,7 +1,7 @@
 Run 6: clean checkout, chains stitched by clock branch, taps given to the tree builder
 ========================================================================================
 
-Run 6 is the first run of the flow from a fresh clone of the repository, stage by stage with ``make NUM_CORES=4 synth floorplan gplace place cts grt``, on the frozen RTL (commit c437fb9) and the flow of commits a9a77bc, 03f0bb0 and c78084e. It was stopped after global routing this session, because detailed routing takes about 45 GB and run 5's detailed routing held that memory at the time.
+Run 6 is the first run of the flow from a fresh clone of the repository, stage by stage with ``make NUM_CORES=4 synth floorplan gplace place cts grt``, on the frozen RTL (commit c437fb9) and the flow of commits a9a77bc, 03f0bb0 and c78084e. It was stopped after global routing, because detailed routing takes about 45 GB and run 5's detailed routing held that memory at the time. Global routing was then run again with new layer adjustments (commit 6cba8c0), as given at the end.
 
 What changed against run 5, and why
 -----------------------------------
@@ -64,3 +64,36 @@ The project's clock check (``scripts/check_clock_tree.tcl`` with ``TREE_BUILT=1`
     ok   ring_clk SS: insertion 350.5 / 413.2 / 483.8 ps (min / mean / max) over 391 flops, skew 133.3 ps, limit 250.0 ps
 
 against run 5's tree on the same check: worst clk slew 699.8 ps (183 pins over) and 372.6 ps of skew. The clock gates' pins are now near the limit; the pins still over it are the inputs of the tree builder's own leaf buffers, which it drives over long wires. Whether they stay over once the clock nets are routed on the upper layers is open until run 6 is routed.
+
+Global routing with new layer adjustments
+-----------------------------------------
+
+Run 5's detailed routing kept most of its violations on M2 and M3 in its first passes (``run5.rst``), while M5 to M7 carried 16% of the wire. ``flow/route.tcl`` now derates M2 by 0.45, M3 by 0.35, M4 by 0.25 and M5 to M7 by 0.15, in place of the platform's 0.25 on every layer, set just before global routing so placement is unchanged. ``make grt`` on the same clock-tree database (2,729 s, 4 threads) gave, in demand per layer:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 25
+
+   * - Layer
+     - Platform adjustment
+     - New adjustments
+   * - M2
+     - 480,009 (41.4%)
+     - 369,904 (44.6%)
+   * - M3
+     - 443,087 (27.9%)
+     - 418,263 (31.6%)
+   * - M4
+     - 383,553 (31.3%)
+     - 440,235 (35.9%)
+   * - M5
+     - 74,532 (6.1%)
+     - 104,542 (7.6%)
+   * - M6
+     - 170,508 (20.3%)
+     - 219,361 (22.9%)
+   * - M7
+     - 2,113 (0.2%)
+     - 3,916 (0.4%)
+
+No layer overflows. The flow's metrics after repair read setup WNS -0.18 ps (TNS -0.18 ps) and hold WNS +9.8 ps, with 488 hold buffers added at this stage (730 before) and 133,372 instances. Whether detailed routing is faster and cleaner this way is open until run 6 is routed.
