@@ -72,7 +72,9 @@ $(STAMPS)/grt: FORCE $(STAMPS)/cts
 $(STAMPS)/route: FORCE $(STAMPS)/grt
 	$(call content_stamp,$(ROUTE_INPUTS))
 $(STAMPS)/eco: FORCE $(STAMPS)/route
-	$(call content_stamp,$(ECO_INPUTS))
+	@mkdir -p $(STAMPS)
+	@{ echo '$(DONT_USE) ECO_REPORT_ONLY=$(ECO_REPORT_ONLY)'; sha256sum $(ECO_INPUTS); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp $(notdir $@) changed"; fi
 $(STAMPS)/final: FORCE $(STAMPS)/eco
 	$(call content_stamp,$(FINAL_INPUTS))
 
@@ -136,13 +138,18 @@ $(OUT)/routed.odb: $(OUT)/grt.odb $(STAMPS)/route
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(RESULTS)/5_route.odb $@
 
+# ECO_REPORT_ONLY=1 makes the ECO stage report the slacks and pass the
+# routed database on unchanged (see flow/eco.tcl); a change of the setting
+# redoes the stage
+ECO_REPORT_ONLY ?= 0
+
 # The last violations are repaired on the routed database with extracted
 # parasitics; the final stage then starts from the repaired database
 $(OUT)/eco.odb: $(OUT)/routed.odb $(STAMPS)/eco
 	@echo "== ECO on the routed database"
 	rm -f $(RESULTS)/5_4_eco.odb
 	cp $(OUT)/routed.odb $(RESULTS)/5_route.odb
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	ECO_REPORT_ONLY=$(ECO_REPORT_ONLY) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 		ECO_OUT=$(CURDIR)/$(RESULTS)/5_4_eco.odb ECO_REPORT=$(CURDIR)/$(REPORTS)/eco.txt
 	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
 	cp $(RESULTS)/5_4_eco.odb $@

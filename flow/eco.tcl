@@ -61,6 +61,16 @@ proc slacks {label} {
 
 extract_and_read $::env(RESULTS_DIR)/eco_before.spef
 lassign [slacks before] slow_setup slow_hold fast_setup fast_hold
+# ECO_REPORT_ONLY=1 reports the slacks and hands the routed database on
+# unchanged. The repair's detailed routing visits every region of the block
+# in each of its first three passes, about as long as the routing stage
+# itself, so this mode lets a run reach the final stage first.
+if {[info exists ::env(ECO_REPORT_ONLY)] && $::env(ECO_REPORT_ONLY) eq "1"} {
+  say "eco: report only (ECO_REPORT_ONLY=1), database unchanged"
+  write_db $::env(ECO_OUT)
+  close $report
+  exit
+}
 set worst_setup [expr {min($slow_setup, $fast_setup)}]
 set worst_hold [expr {min($slow_hold, $fast_hold)}]
 if {$worst_setup >= 0 && $worst_hold >= 0} {
