@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row per run of the flow that decided something. From run 5 on, the slack at global routing is the flow's own metric after its repair (``5_1_grt.json``). Slack figures are at the slow corner (SS, 0.63 V, 100 C) for setup and at the fast corner for hold, with 5% derates and the specification's uncertainty. At placement the clocks are ideal and the parasitics are estimated from placement. Areas are of the standard cells without fill, taps or SRAMs.
+One row per run of the flow that decided something. From run 5 on, the slack at global routing is the flow's own metric after its repair (``5_1_grt.json``).  From run 7 on, slack on extracted parasitics is the ECO stage's report (``eco.txt``). Slack figures are at the slow corner (SS, 0.63 V, 100 C) for setup and at the fast corner for hold, with 5% derates and the specification's uncertainty. At placement the clocks are ideal and the parasitics are estimated from placement. Areas are of the standard cells without fill, taps or SRAMs.
 
 .. list-table::
    :header-rows: 1
@@ -70,3 +70,12 @@ One row per run of the flow that decided something. From run 5 on, the slack at 
      - 68 router markers (66 of 85 at pass 5 rect-only on the trunk)
      - 133,610, then 133,372 instances
      - ``run6.rst``
+   * - 7
+     - detailed routing (no violation after six passes), ECO stopped in its routing, final database and GDS, whole sign-off run
+     - +0.04 at global routing; +7.0 on extracted parasitics
+     - 0 at global routing
+     - +9.2 at global routing; -8.1 at FF on extracted parasitics (443 endpoints)
+     - 0
+     - 0 router markers
+     - 133,982 instances at global routing
+     - ``run7.rst``

@@ -50,6 +50,12 @@ scheme = "qualified"
 from = ["u_ring.staging", "u_cfgsync.snapshot_counts"]
 reason = "the staging set and the counter snapshot are held from their toggle until the acknowledge returns"
 
+# Reserved descriptor bits
+[[allow]]
+what = "unread_input"
+names = ["dsc_data[45]", "dsc_data[46]", "dsc_data[47]", "dsc_data[48]", "dsc_data[49]", "dsc_data[50]", "dsc_data[51]", "dsc_data[52]", "dsc_data[53]", "dsc_data[54]", "dsc_data[55]", "dsc_data[56]", "dsc_data[57]", "dsc_data[58]", "dsc_data[59]", "dsc_data[60]", "dsc_data[61]", "dsc_data[62]", "dsc_data[63]"]
+reason = "descriptor bits 63:45 are reserved and ignored by the scheduler (interface document, descriptor format)"
+
 # Power
 [power]
 workload = "test=workload,case=workload"

@@ -1,0 +1,153 @@
+Run 7: trunk rule with double spacing only, detailed routing bounded
+=====================================================================
+
+Run 7 is a fresh clone of the repository at commit 9336d64, whose flow inputs equal those of the later documentation-only commits. It started from run 6's placement: the build folder up to placement was copied from run 6's clone, and the content stamps of the stages up to placement matched, so make did not redo them. ``flow/backend.mk`` (the bound on detailed routing) is an input of the clock tree stage, and ``flow/route.tcl`` (the trunk rule) one of global routing, so make redid the clock tree, global routing and every later stage.
+
+What changed against run 6, and why
+-----------------------------------
+
+* The clock trunk's routing rule keeps double spacing and drops double width (``flow/route.tcl``). In run 6, 66 of the 85 markers after the fifth pass were rect-only markers at the ends of double-width trunk wires on M4 and M5, which detailed routing never cleared.
+* Detailed routing stops after at most 20 passes (``DETAILED_ROUTE_END_ITERATION`` in ``flow/backend.mk``), so a run that stops converging still writes a database.
+* Detailed routing and the ECO ran with 12 threads in place of 8. Run 6's router held about 45 GB at 8 threads; at 12 threads run 7's held about the same, and the first pass took 45 minutes in place of 70.
+
+Stage times
+-----------
+
+Wall-clock times from the run's log, 15-core machine:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15
+
+   * - Stage
+     - Threads
+     - Time
+   * - clock tree and post-tree repair (``make cts``)
+     - 8
+     - 831 s
+   * - global routing and repair (``make grt``)
+     - 8
+     - 2,582 s
+   * - detailed routing and fill (``make route``)
+     - 12
+     - 12,214 s
+   * - ECO (``make eco``), stopped in its detailed routing
+     - 12
+     - about 1,500 s
+   * - ECO with ``ECO_REPORT_ONLY=1`` (extraction and report)
+     - 8
+     - about 370 s
+   * - final report and GDS (``make final``)
+     - 8
+     - about 960 s
+
+Synthesis, floorplan and placement are run 6's (668 s, 285 s, 989 s and 813 s at 4 threads, ``run6.rst``).
+
+Clock tree and global routing
+-----------------------------
+
+The clock tree stage inserted the same 4,327 hold buffers as run 6: its inputs differ only in the bound on detailed routing, and the stage repeats exactly at a fixed thread count. Global routing (``5_1_grt.log``) left no overflow, 22.9% of the resources used::
+
+    Total          6807429       1556722           22.87%             0 /  0 /  0
+
+Its repair started from setup WNS -60.8 ps on 831 endpoints and ended at +0.04 ps, and it inserted 1,094 hold buffers for 642 hold endpoints, ending at +10.0 ps. The flow's metrics after the repair read 133,982 instances and a design area of 24,662 um2.
+
+Detailed routing
+----------------
+
+Detailed routing (``make NUM_CORES=12 route``) ran alone on the machine and ended with no violation after six passes. Progress from ``5_2_route.log``, against run 6 at 8 threads:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Pass
+     - Run 7 violations
+     - Run 7 wall time
+     - Run 6 violations
+     - Run 6 wall time
+   * - pin access
+     -
+     - 8 min
+     -
+     - 9 min
+   * - 0
+     - 44,246
+     - 45 min
+     - 44,748
+     - 70 min
+   * - 1
+     - 6,335
+     - 67 min
+     - 6,456
+     - 84 min
+   * - 2
+     - 4,822
+     - 46 min
+     - 4,830
+     - 68 min
+   * - 3
+     - 154
+     - 28 min
+     - 287
+     - 33 min
+   * - 4
+     - 4
+     - 6 min
+     - 113
+     - 6 min
+   * - 5
+     - 0
+     - 1 min
+     - 85
+     - 4 min
+
+The router took 3 h 13 min (35.7 CPU hours) and peaked at 47.7 GB against the machine's 48 GB, with about 1.2 GB in the swap file. The routed block has 902,143 um of wire and 1,458,517 vias, all single-cut, and the router's own antenna check found no violating net. The whole stage, with fill, took 12,214 s.
+
+After pass 0 the markers lay mostly on M2 (8,687 rechecks, 2,970 shorts, 1,984 end-of-line keep-outs) and M3 (5,546 rechecks, 2,117 spacing), as in run 6. The trunk rule with double spacing only left no marker that the router could not clear.
+
+ECO stage
+---------
+
+``make NUM_CORES=12 eco`` extracted the routed block (126,540 nets) and read, in its report (``eco.txt``)::
+
+    before  setup SS      7.0 ps  FF    281.3 ps   hold SS     12.1 ps  FF     -8.1 ps
+
+So setup is met at SS on extracted parasitics, and hold misses at FF by 8.1 ps (443 endpoints, -126.9 ps in all, worst at ``u_writer/row_start_tag[9]$_DFFE_PP_/D``), against +9.2 ps with the global-route estimate. The repair with the flow's 10 ps hold margin ended at +10.0 ps on its own estimate, and the stage counted 435 new cells, none moved or resized, and 866 nets to reroute.
+
+Its detailed routing then took 8 minutes for pin access, and its first pass, in the router's incremental mode, reached 10% of the block after 4 min 54 s at 27 GB: it visits every region again, as the routing stage did, although only 866 nets lacked wires. At that rate the stage would have taken about as long as the routing stage itself, so it was stopped after 25 minutes, and it wrote no database. ``flow/eco.tcl`` now takes ``ECO_REPORT_ONLY=1``, which reports the slacks on extracted parasitics and hands the routed database on unchanged, and the Makefile puts the setting into the stage's stamp. Run 7 went on to the final stage and the sign-off run with ``ECO_REPORT_ONLY=1``, so its final database carries the hold miss at FF.
+
+Clock tree on extracted parasitics
+----------------------------------
+
+The project's clock check (``scripts/check_clock_tree.tcl``, func mode) on the routed database, with the parasitics extracted from its wires::
+
+    FAIL clk func TT: 28120 tree pins, worst slew 113.5 ps at clkbuf_leaf_135_clk_trunk_registers_3_out/A, limit 85 ps, 12 over
+    FAIL clk TT: insertion 235.1 / 311.2 / 399.3 ps (min / mean / max) over 18892 flops, skew 164.2 ps, limit 58.8 ps, SRAM clock pins 284.8 to 386.5 ps
+    ok   ring_clk func TT: 551 tree pins, worst slew 71.3 ps at clkbuf_leaf_27_ring_clk/A, limit 85 ps
+    FAIL clk func SS: 28120 tree pins, worst slew 116.3 ps at clkbuf_leaf_135_clk_trunk_registers_3_out/A, limit 85 ps, 19 over
+    FAIL clk SS: insertion 308.0 / 410.2 / 520.6 ps (min / mean / max) over 18892 flops, skew 212.6 ps, limit 58.8 ps, SRAM clock pins 374.4 to 505.7 ps
+    ok   ring_clk func SS: 551 tree pins, worst slew 79.4 ps at clkbuf_leaf_27_ring_clk/A, limit 85 ps
+
+With real wires the pins over the SDC's 85 ps fell from 88 to 12 at TT (and from 111 to 19 at SS), and the ring clock's tree now meets the limit. The pins still over are the leaf buffers of one lowest H-tree net of the register tree of the fourth eighth (``clkbuf_leaf_135`` to ``clkbuf_leaf_143`` of ``clk_trunk_registers_3_out``) and one clock gate's pin at SS. The platform's clock wire estimate, which the check uses before routing, had overstated these slews: on the tree of the trial described in ``run6.rst``, the same leaf buffer input read 112.5 ps at TT with the platform's estimate and 55.8 ps with the M5 estimate that the tree builder uses. Skew over the core flops stays far above the project's 58.8 ps.
+
+Final stage
+-----------
+
+``make NUM_CORES=8 ECO_REPORT_ONLY=1 final`` wrote the final database and the GDS in about 16 minutes. Its cell report (``6_report.log``)::
+
+    Macro                                     8    5617.92
+    Fill cell                            181798   24208.59
+    Tap cell                               6165     179.77
+    Clock buffer                           3568     659.05
+    Timing Repair Buffer                  10647     876.43
+    Sequential cell                       19283    7027.71
+    Multi-Input combinational cell        82995    9711.67
+    Total                                315780   48870.71
+
+The flow's own static IR report at the slow corner, with its default activity, reads a total power of 0.326 W, an average drop of 7.6 mV and a worst drop of 92.4 mV (14.67%) on VDD; the 2% limit per rail is judged by sign-off's ``ir`` check.
+
+.. image:: img/run7_final.png
+   :width: 100%
+
+The picture is run 7's final database, drawn by ``scripts/save_layout_image.tcl`` with M4 and M5 shown and reduced to 1,600 pixels across and 128 colours with ImageMagick. The eight SRAM banks alternate between the north and south edges; the colour is the viewer's heat-map overlay (every heat map that the script turns on), strongest in the western half, where the correlators sit.
