@@ -151,3 +151,29 @@ The flow's own static IR report at the slow corner, with its default activity, r
    :width: 100%
 
 The picture is run 7's final database, drawn by ``scripts/save_layout_image.tcl`` with M4 and M5 shown and reduced to 1,600 pixels across and 128 colours with ImageMagick. The eight SRAM banks alternate between the north and south edges; the colour is the viewer's heat-map overlay (every heat map that the script turns on), strongest in the western half, where the correlators sit.
+
+Sign-off run
+------------
+
+``make NUM_CORES=8 ECO_REPORT_ONLY=1 signoff SIGNOFF_ARGS="-j 8 --record"`` started the whole sign-off run on the final database at 20:56. The clone lies outside the project's workspace, so sign-off's ``lock`` check found no locked files there to compare and reported N/A. Its verdicts in the order they came, from ``build/signoff/pdaf_wsched`` (a check marked FAIL whose only failing item is a row of ``signoff/pending`` with nothing under it passed its own items; those rows are now removed)::
+
+    PASS  size, design, bench, coverage, mutants
+    FAIL  antenna, placement, equiv, crossings, grid, power, rtl, macros, parasitics, corners   (stale pending rows only)
+    OPEN  structure    19 unread inputs: dsc_data[45] to dsc_data[63]
+    OPEN  lvs          18 wires, vias or pins of the database are missing from the GDS: on M2 at 344.274 7.443 um, ...
+    OPEN  gatesim      12 of 24 items passed: every test on the synthesized netlist fails from seed 3:
+                       ERROR at 1.764 ns: result with no descriptor outstanding
+    OPEN  electrical   slew/func/SS: 89 pins over; worst u_corr[3]/pass_sums[136]$_SDFFCE_PP0P_/SI 0.3603 ns (at most 0.32)
+                       port_buffers: 1 ports meet logic with no buffer or pad between: scan_out[2]
+    OPEN  slack        hold/func/FF: -0.001116 ns, ph_row[9] to u_writer/row_start_tag[9]$_DFFE_PP_/D; 3 of 39232 endpoints miss
+    OPEN  drc          rule/V1.M2.EN.2: 35044 of 'enclosure of V1 by M2 on one side : 5nm'
+                       rule/M3.S.6: 2669, rule/M2.S.6: 412, rule/M6.W.2: 289, rule/V7.M7.EN.1: 70, rule/V1.S.3: 43,
+                       rule/M2.S.2: 2, rule/M4.S.2: 2; the deck ran on 111 of the die's 552 windows
+
+Setup passes at every corner in both modes. The descriptor bits 63:45 are reserved and ignored by the interface, so the sign-off configuration now lists them as allowed unread inputs; that change has not yet been through a sign-off run.
+
+What these findings say, as far as read so far:
+
+* The DRC markers crowd between 186 and 196 um east and 66 and 76 um north, and the router's own check found none, so the deck sees shapes that the router does not: the 18 M2 shapes missing from the GDS all sit on SDFHx1 scan flops (five sites read in the database), which points at the GDS merge of those cells or of the router's patches. Neither cause has been traced yet.
+* Hold at FF: the ECO stage's extraction read -8.1 ps on 443 endpoints, sign-off's -1.1 ps on 3. The gap of some 17 ps between the global-route estimate (+9.2 ps) and extraction is larger than the flow's 10 ps hold margin.
+* The gate-level failure is on the synthesized netlist only, from one of four starts, inside reset; the final netlist passes every start.
