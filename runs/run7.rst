@@ -174,6 +174,13 @@ Setup passes at every corner in both modes. The descriptor bits 63:45 are reserv
 
 What these findings say, as far as read so far:
 
-* The DRC markers crowd between 186 and 196 um east and 66 and 76 um north, and the router's own check found none, so the deck sees shapes that the router does not: the 18 M2 shapes missing from the GDS all sit on SDFHx1 scan flops (five sites read in the database), which points at the GDS merge of those cells or of the router's patches. Neither cause has been traced yet.
+* The first markers that the report names under each of the denser rules lie between 186 and 196 um east and 66 and 76 um north (the full marker files were not read), and the router's own check found none, so the deck sees shapes that the router does not: the 18 M2 shapes missing from the GDS all sit on SDFHx1 scan flops (five sites read in the database), which points at the GDS merge of those cells or of the router's patches. Neither cause has been traced yet.
 * Hold at FF: the ECO stage's extraction read -8.1 ps on 443 endpoints, sign-off's -1.1 ps on 3. The gap of some 17 ps between the global-route estimate (+9.2 ps) and extraction is larger than the flow's 10 ps hold margin.
 * The gate-level failure is on the synthesized netlist only, from one of four starts, inside reset; the final netlist passes every start.
+
+Project checks on the final database, run by hand beside the sign-off run with the scripts that ``make checks`` runs::
+
+    ok   starting utilization 46.91%, target 47%
+    info final utilization 48.45%, 1.53 points above the start
+    ok   final core equals the floorplan's
+    ok   final.odb: 127809 cells, SLVT 20801 (16.3%), LVT 33484 (26.2%), RVT 73524 (57.5%), SLVT limit 32%
