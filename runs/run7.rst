@@ -170,7 +170,17 @@ Sign-off run
                        rule/M3.S.6: 2669, rule/M2.S.6: 412, rule/M6.W.2: 289, rule/V7.M7.EN.1: 70, rule/V1.S.3: 43,
                        rule/M2.S.2: 2, rule/M4.S.2: 2; the deck ran on 111 of the die's 552 windows
 
-Setup passes at every corner in both modes. The descriptor bits 63:45 are reserved and ignored by the interface, so the sign-off configuration now lists them as allowed unread inputs; that change has not yet been through a sign-off run.
+Later verdicts::
+
+    FAIL  constrained, exceptions, sdc   (stale pending rows only)
+    OPEN  clocks       port_skew/func/SS/clk: 0.09678 ns (at most 0.0588), u_corr[1]/window_queue[65]$_DFFE_PP_/CLK at 0.477,
+                       mean 0.3802; 20 of 322 port registers over (TT 73.6 ps, 2 over; FF 60.4 ps, 1 over)
+    OPEN  ir           drop/VDD: 10.827 % (at most 2), 75.8 mV at u_bank[6]/u_ram (346.076, 92.832)
+                       drop/VSS: 7.9157 % (at most 2), 55.4 mV at u_bank[7]/u_ram (389.053, 22.296)
+
+The routing, goals, faults, levels and record checks, and the project checks that ``make signoff`` runs after the command, were still running when this record was written, so the run's verdict and ``runs/signoff.csv`` are not in it.
+
+Setup passes at every corner in both modes. The descriptor bits 63:45 are reserved and ignored by the interface, so the sign-off configuration now lists them as allowed unread inputs; ``signoff run --only structure`` on run 7's databases with that configuration then passed (7 of 7 items, 19 listed unread inputs). ``signoff run --only lock`` in the project's workspace passed.
 
 What these findings say, as far as read so far:
 
