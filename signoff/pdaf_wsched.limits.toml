@@ -3,7 +3,9 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size about 50,000 cells; this is a ceiling at twice that
+# Size: planned at about 50,000 cells, corrected at the first synthesis to
+# about 124,000 with six correlators; the synthesized count stays within
+# 1.5 times this figure
 cells = 100000
 
 [limits]
@@ -104,3 +106,10 @@ macro_mw.fakeram_256x64 = 2.0
 figure = "window_cycles_at_8_correlators"
 value = "bench_max_window_cycles * bench_correlators / 8"
 max = 1700
+
+# Outline fixed at RTL freeze: die 451.008 x 114.750 um, a 4:1 strip at 47%
+# starting utilization of the frozen netlist
+[[goal]]
+figure = "die_area_um2"
+min = 51752
+max = 51755
