@@ -5,7 +5,7 @@ set -u
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 out=${CONFIG_TEST_OUT:-$root/build/cfg/unit}
 seeds=${CONFIG_TEST_SEEDS:-"1 2 3"}
-flags=(--binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --x-assign unique --x-initial unique)
+flags=(--binary --timing -j "${NUM_CORES:-4}" -Wno-fatal -Wno-lint -Wno-style --x-assign unique --x-initial unique)
 failures=0
 
 mkdir -p "$out"

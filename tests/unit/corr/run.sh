@@ -29,7 +29,7 @@ MODEL
 
 # Build the bench
 echo "building tb_corr"
-verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+verilator --binary --timing -j "${NUM_CORES:-4}" -Wno-fatal -Wno-lint -Wno-style \
   --top-module tb_corr -Mdir "$build/obj" -o tb_corr \
   rtl/pdaf_pkg.sv rtl/pdaf_bank_arbiter.sv rtl/pdaf_crossbar.sv rtl/pdaf_correlator.sv \
   rtl/pdaf_bank_ram.sv tb/models/fakeram_256x64.sv "$gate" \

@@ -11,7 +11,7 @@ run_bench() {
   bench=$1
   shift
   echo "building $bench"
-  if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 \
+  if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j "${NUM_CORES:-4}" \
       --top-module "$bench" -Mdir "$out/$bench" "$@" "$root/tests/unit/sched/$bench.sv" \
       > "$out/$bench.build.log" 2>&1; then
     echo "FAIL $bench (build, see $out/$bench.build.log)"

@@ -7,6 +7,7 @@ module track_tb;
 
   localparam int VECTOR_LINES = 16384;
   localparam int IDLE_LIMIT = 20000;
+  localparam int WATCHDOG_LIMIT = 50000;
 
   localparam logic [7:0] OP_END = 8'h00;
   localparam logic [7:0] OP_META = 8'h01;
@@ -181,6 +182,27 @@ module track_tb;
     end
   end
 
+  // Progress watchdog
+  // Every command, handshake, retirement and cycle of an OP_WAIT counts as
+  // progress, so only a wait that can never end trips it.
+  longint last_progress = 0;
+  string waiting_for = "reset";
+
+  always @(posedge clk) begin
+    if (meta_valid || evict_valid || retire || (|(pass_valid & pass_ready)) || (res_valid_raw && res_ready)) begin
+      last_progress = cycle;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (cycle - last_progress > WATCHDOG_LIMIT) begin
+      $display("FAIL: watchdog, nothing moved for %0d cycles at cycle %0d while waiting for %s (%0d of %0d results)",
+               WATCHDOG_LIMIT, cycle, waiting_for, results, expected_total);
+      $display("TRACK TEST FAIL");
+      $finish;
+    end
+  end
+
   // Wait tasks
   task automatic wait_for_results();
     int waited = 0;
@@ -233,6 +255,7 @@ module track_tb;
     // Reset and wait for the gains of every subject
     repeat (4) @(posedge clk);
     rst <= 1'b0;
+    waiting_for = "the gains after reset";
     recompute_cycles = 0;
     @(posedge clk);
     while (params_busy) begin
@@ -250,6 +273,8 @@ module track_tb;
       command = vectors[line];
       opcode = command[191:184];
       line++;
+      last_progress = cycle;
+      waiting_for = $sformatf("command %02h on line %0d", opcode, line);
       case (opcode)
         OP_META: begin
           meta_valid <= 1'b1;
@@ -280,6 +305,7 @@ module track_tb;
         end
         OP_PARAMS: begin
           wait_for_results();
+          waiting_for = $sformatf("the unit to go idle before the parameter load on line %0d", line);
           while (!idle) begin
             @(posedge clk);
           end
@@ -296,7 +322,10 @@ module track_tb;
           $display("track: results held");
         end
         OP_WAIT: begin
-          repeat (int'(command[15:0])) @(posedge clk);
+          repeat (int'(command[15:0])) begin
+            @(posedge clk);
+            last_progress = cycle;
+          end
         end
         OP_RATE: begin
           int target;
