@@ -10,7 +10,7 @@ You can repeat the sign-off part with::
 Bench runs
 ----------
 
-All twelve runs pass and take 2.7 s together in a plain Verilator build (the 40 s budget covers the mutant and coverage builds as well).
+All twelve runs pass and take 2.5 s together in sign-off's bench build (the 40 s budget covers the mutant and coverage builds as well).
 
 .. list-table::
    :header-rows: 1
@@ -33,7 +33,7 @@ All twelve runs pass and take 2.7 s together in a plain Verilator build (the 40 
    * - ``+test=evict +case=evict``
      - Eviction at acceptance and while queued, and a full queue of 16 evicted in one cycle.
    * - ``+test=resets``, ``+test=ring``
-     - Each reset alone and together in mid-traffic, and the ring node's framing and apply handshake.
+     - Each reset alone and together in mid-traffic, a ring reset at each ``ring_clk`` edge around the end of the core reset in the ring domain, and the ring node's framing and apply handshake.
 
 Changes to the stimulus
 -----------------------
@@ -44,8 +44,12 @@ The filter case also starts two subjects with ``P0_V`` = -1.0, which makes ``P01
 
 The bench now drives random values on the data inputs of the phase, descriptor and ring ports while their valid is low. It can also send an apply before the results of the windows ahead of it have returned (``+early_apply``), which is the only way an apply meets running traffic.
 
+The resets test now begins a ring reset 1 ns after each of the first five ``ring_clk`` edges after a core reset ends, with a set staged whose ``R`` is 0x800000. The specification counts a ring reset that begins before the third edge as together with the core reset, so the staging set returns to its defaults, and a later one keeps the staged set. An update window after an init window on one subject tells the two apart, since it carries the saturated flag only when ``R`` is negative. No run placed a ring reset near the end of the core reset before, so the release of the core reset in the ring domain was not checked.
+
 Coverage and mutants
 --------------------
+
+The figures below come from ``signoff run signoff/pdaf_wsched.toml --only design,bench,coverage,mutants -j 2``, with the reset pairing test in the bench. The mutant figures before it come from ``signoff run signoff/pdaf_wsched.toml --only mutants -j 2`` on the bench without it. Both runs drew the same 50 mutants. Coverage was not measured before.
 
 .. list-table::
    :header-rows: 1
@@ -56,25 +60,58 @@ Coverage and mutants
      - After
      - Bar
    * - Lines
-     - 99.44 % (1249 of 1256)
-     - 100 % (1256 of 1256)
+     - not measured
+     - 100 % (1271 of 1271)
      - 90 %
    * - Branches
-     - 97.98 % (436 of 445)
-     - 99.55 % (443 of 445)
+     - not measured
+     - 99.78 % (450 of 451)
      - 90 %
    * - Mutants, all
-     - 27 of 30
+     - 29 of 30
      - 29 of 30
      - 26 of 30
    * - Mutants, control
-     - 16 of 20
-     - 18 of 20
+     - 19 of 20
+     - 19 of 20
      - 14 of 20
 
-The two branches left are the ``test_mode`` bypass in ``pdaf_reset_sync`` and a fourth word inside one ring packet in ``pdaf_ring_node``. The interface page does not say what the node does with a packet longer than three words, so no check of it was added.
+The branch left is the arm of ``pdaf_ring_node`` that holds the word count at the fourth word of a packet. The interface page says that the node acts on the first three words of a longer packet, but no run sends one.
 
-Each survivor of the first run, and the test that now catches it:
+The two survivors cannot be seen at the ports in any use that the specification allows, so they stay listed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 32 60
+
+   * - Mutant
+     - Change
+     - Status
+   * - 17
+     - ``u_core_reset_ring.stage2`` is never reset, so ``rst_n`` clears only the first stage of the core reset's synchronizer in the ring domain.
+     - Survives. The specification (Clocks, resets and modes) requires every reset to be held for at least 16 ``ring_clk`` cycles, and the integration notes (Clocks and resets) ask for both clocks to run through it. At each ``ring_clk`` edge of the reset the second stage takes the cleared first stage, so the mutant's state equals the real one when ``rst_n`` rises. In a scratch copy of the bench, core reset pulses of 0.4 ns between two ``ring_clk`` edges, which the specification does not allow, gave the same results and counters on both designs. The only difference was that ``dsc_ready`` reopened 175 ns after the pulse instead of 194 ns, and no latency is specified for it. The reset pairing test checks the nearest behaviour that the specification gives, the release at the third edge.
+   * - 104
+     - ``!filter_busy`` stuck at 1 in ``u_track.idle``.
+     - Survives. An apply copies the set only when the drained count is zero, and that count reaches zero two cycles after the last result has left the port. The filter holds only windows whose results have not left the port, so it is never busy while the count is zero, and the idle term never decides. A scratch copy of the bench that looked inside the block counted no cycle with the count at zero and the filter busy in any of the twelve runs.
+
+The reset pairing test was checked against a bench whose boundary was moved by one edge. With the boundary at the second edge the resets run failed at the ring reset two edges after the core reset, and with it at the fourth edge it failed at three edges::
+
+    ERROR at 96944.148 ns: result 2 of the case differs
+        expected 110f000000000000: seq 1 subject 7 flags 11 defocus 000000 velocity 000000
+        received 010f000000000000: seq 1 subject 7 flags 01 defocus 000000 velocity 000000
+    ERROR at 96945.324 ns: ring reset 2 ring edges after the core reset: the active set is not the staged one
+
+    ERROR at 97760.292 ns: result 2 of the case differs
+        expected 010b000000000000: seq 1 subject 3 flags 01 defocus 000000 velocity 000000
+        received 110b000000000000: seq 1 subject 3 flags 11 defocus 000000 velocity 000000
+    ERROR at 97761.468 ns: ring reset 3 ring edges after the core reset: the active set is not the default one
+
+With the boundary at the third edge, as specified, the run passes::
+
+    [ 96945.324 ns] ring reset 2 ring edges after the core reset: the default set is active
+    [ 97761.468 ns] ring reset 3 ring edges after the core reset: the staged set is active
+
+Earlier stimulus changes and the survivors that they answered, from a draw of an older RTL:
 
 .. list-table::
    :header-rows: 1
@@ -95,12 +132,16 @@ Each survivor of the first run, and the test that now catches it:
    * - 102
      - ``u_corr[1]`` takes a new window into the wrong queue entry when it arrives as the last one leaves.
      - Caught by ``stream`` at full rate (watchdog).
-   * - 9, 90
-     - The clock gate test enable of one correlator entry stuck at 0, and the reset bypass of one arbiter stuck in test mode.
-     - Still survive. Both change the block only while ``test_mode`` is 1, which is the scan shift mode. The arbiter's order is a total order from any pointer value, so a missing reset there cannot change a result. Both belong to the scan shift simulation on the netlist.
-   * - 104
-     - ``u_track.idle`` ignores ``filter_busy``.
-     - Still survives. An apply can then copy the new set while the last window is in the filter pipeline. The filter reads the parameters only when a subject is started or a gain run begins, both before the copy, and the load marks every subject for a fresh gain run that the acknowledge waits for. No port shows a difference in any run tried (``+early_apply`` on the filter and workload cases, random result stalls).
+
+Unit benches
+------------
+
+``make unit`` runs the unit benches of the configuration, correlator, scheduler and track units, and Verilator builds them with ``NUM_CORES`` threads (4 by default). The track bench now fails when nothing has moved for 50,000 cycles and names what it was waiting for, and ``tests/unit/track/run.sh`` stops any run that is still going after ``TRACK_RUN_SECONDS`` (60 s by default). A vector file with a window that never receives its passes, followed by a parameter load, used to hang the bench. It was stopped after 30 s with no output, and it now fails at once::
+
+    FAIL: watchdog, nothing moved for 50000 cycles at cycle 50133 while waiting for the unit to go idle before the parameter load on line 2 (0 of 0 results)
+    TRACK TEST FAIL
+
+With ``TRACK_RUN_SECONDS=0.001`` every track run was stopped and reported as ``FAIL: curve +seed=1 still running after 0.001 s, stopped``. ``NUM_CORES=2 make unit`` passed every unit bench in 1 min 53 s.
 
 Sizing
 ------
@@ -153,8 +194,7 @@ At 9 and 10 the figures are no better than at 8, because eight banks deliver at 
 Open items
 ----------
 
-* Mutants 9, 90 and 104 survive, for the reasons above.
-* The ``test_mode`` path of the reset synchronizer is not simulated at RTL.
-* The handling of a ring packet longer than three words is not specified or tested.
-* The catch of mutant 28 depends on the bench seed. A case that issues bursts of short windows to every correlator would catch it without one.
+* Mutants 17 and 104 survive, for the reasons above.
+* No run sends a ring packet of more than three words.
+* The catch of the older draw's mutant 28 depends on the bench seed. A case that issues bursts of short windows to every correlator would catch it without one.
 * Gate-level simulation and the scan shift simulation were not run here.

@@ -24,6 +24,7 @@ module pdaf_wsched_tb;
   localparam int GATE_EDGES = 3;
   localparam int RING_FIRST_EDGE = 7;
   localparam int RING_FORWARD_EDGES = 2;
+  localparam int CORE_RELEASE_EDGES = 3;
 
   // limits checked at the ports
   localparam int MAX_OUTSTANDING = 32;
@@ -1140,6 +1141,85 @@ module pdaf_wsched_tb;
       progress($sformatf("%s: 6 windows on the flat band gave zero curves", context_text));
   endtask
 
+  // Stage r at its most negative, so that S is negative for every subject
+  // and each update is flagged saturated while this set is active.
+  localparam logic [23:0] NEGATIVE_R = 24'h800000;
+
+  // Write one row of the flat band
+  task automatic load_flat_row(input int unsigned row);
+    for (int word = 0; word < ROW_WORDS; word++)
+      beat_queue.push_back('{row: row[11:0], col: word[6:0], data: flat_word(row, word)});
+    while (beat_queue.size() > 0 || ph_valid)
+      @(posedge clk);
+  endtask
+
+  // Send an init and an update window on one subject and check which r is active.
+  // Row 0 of the flat band matches exactly at shift 0, the first hypothesis, so
+  // both windows measure 0 with the edge flag, and the update leaves the state
+  // at 0 with either set. Only the saturated flag tells the sets apart.
+  task automatic check_active_r(input bit negative_r, input string context_text);
+    logic [2:0] subject;
+    descriptor_t descriptor;
+    logic [63:0] result;
+    int unsigned errors_before;
+    string set_name;
+
+    errors_before = total_errors();
+    matched_play = 0;
+    set_name = "default";
+    if (negative_r)
+      set_name = "staged";
+    subject = random_word();
+    load_flat_row(0);
+    for (int window = 0; window < 2; window++) begin
+      descriptor = make_descriptor(subject, 9'd64, 12'd0, 6'd3, 4'd0, 8'sd0, 2'd0);
+      descriptor.init = window == 0;
+      result = flag_result(subject, FLAG_EDGE);
+      if (window == 0)
+        result[RESULT_FLAGS_LSB + FLAG_INIT] = 1'b1;
+      else
+        result[RESULT_FLAGS_LSB + FLAG_SATURATED] = negative_r;
+      expect_queue.push_back(result);
+      descriptor_queue.push_back(descriptor);
+      seq_offset++;
+    end
+    while (outstanding > 0 || descriptor_queue.size() > 0 || dsc_valid || expect_queue.size() > 0)
+      @(posedge clk);
+    if (total_errors() != errors_before)
+      report_error($sformatf("%s: the active set is not the %s one", context_text, set_name));
+    else
+      progress($sformatf("%s: the %s set is active", context_text, set_name));
+  endtask
+
+  // Begin a ring reset at a ring_clk edge counted from the end of a core reset.
+  // It counts as together with the core reset up to the third edge, and only then
+  // returns the staging set to its defaults.
+  task automatic ring_reset_after_core(input int unsigned edges);
+    bit together;
+
+    for (int i = 0; i < 5; i++)
+      if (i != REG_R - REG_Q_D && shadow_model[i] != default_params[i])
+        ring_write(REG_Q_D + i, {8'h00, default_params[i]});
+    ring_write(REG_R, {8'h00, NEGATIVE_R});
+    ring_apply("negative r staged");
+
+    // Release rst_n 1 ns after a ring_clk edge, since RESET_NS is a whole number of ring periods
+    @(posedge ring_clk);
+    #(1.0);
+    core_reset(RESET_NS);
+    repeat (edges) @(posedge ring_clk);
+    #(1.0);
+    ring_reset(RESET_NS);
+
+    together = edges < CORE_RELEASE_EDGES;
+    if (together)
+      for (int i = 0; i < 5; i++)
+        staged_model[i] = default_params[i];
+    ring_settle();
+    wait_params_valid($sformatf("ring reset %0d ring edges after the core reset", edges));
+    check_active_r(!together, $sformatf("ring reset %0d ring edges after the core reset", edges));
+  endtask
+
   // Apply the core reset through the bypass, then run windows with every clock gate open
   task automatic test_mode_checks();
     // Keep scan_en low: on the netlist with chains it would shift every flop
@@ -1265,6 +1345,10 @@ module pdaf_wsched_tb;
     core_reset(RESET_NS);
     wait_params_valid("core reset during a held drain");
     send_rejected_probe();
+
+    // Begin the ring reset at each ring_clk edge around the end of the core reset in the ring domain
+    for (int edges = 0; edges <= CORE_RELEASE_EDGES + 1; edges++)
+      ring_reset_after_core(edges);
 
     // Replay the case after all of it
     restore_defaults();
