@@ -85,13 +85,60 @@ The static drop is checked by sign-off with 2 mW taken for each SRAM. A SRAM dra
 Clock tree
 ----------
 
-``clk`` enters at the south edge near the centre. ``flow/cts.tcl`` builds a balanced trunk of ``BUFx12f`` buffers along the strip: a root over the pin, then two, four and eight buffers at the centres of the halves, quarters and eighths of the core at mid-height. Each register and clock gate is moved onto the tap of its eighth, and the tree builder then works below the eight taps, below every clock gate and on ``ring_clk``. The trunk nets are routed with double spacing. Clock wires are estimated on M5 during the tree build, which has under half the platform's default resistance.
+The core clock reaches 18,892 registers and the eight SRAM clock pins, and 9,792 of the registers sit behind the 90 clock gates of the correlators (one for each unit and one for each of its 14 alignment-buffer entries). A gate's registers are spread over up to 220 um of the strip, and an entry's 64 registers over about 115 um. If a gate stays where it is and drives a subtree of its own, its registers sit a whole subtree deeper than the free ones, and no later step can balance the two by construction. The tree is therefore built so that every register sees the same cells on its way from the pin, and the clock gates are copied down to the last level.
 
-The SRAM clock pins are taken off the clock net before the tree is built, because the tree builder would otherwise put them on a tree of their own, clocked well ahead of the registers. After the tree, ``flow/post_cts.tcl`` connects each to the nearest leaf buffer of the register tree, reads the constraints again so that port budgets follow the built tree, and repairs setup and hold.
+``flow/cts.tcl`` builds it in four levels, all of them placed at computed points:
 
-Before the constraints are read again, two steps adjust the tree. Every clock net whose loads see over 70 ps on the platform's wire estimate gets a clone of its driver, placed beside it, for the farther half of its loads (``flow/clock_split.tcl``), so no sink changes depth. Every register on a port path, the first and last flop of each scan chain included, is then brought toward the clock's mean arrival (``flow/port_skew.tcl``): a register more than 30 ps late moves onto the input net of its leaf buffer, unless its clock pin would then see over 60 ps, and one more than 30 ps early gets a delay buffer of its own. Sign-off allows 5% of the period, 58.8 ps, at these registers.
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
 
-``ring_clk`` has its own small tree. Each correlator has 15 clock gates (one for the unit and one for each alignment-buffer entry), so the core tree has about 100 gated branches.
+   * - Level
+     - Cells
+     - Placement
+   * - Trunk
+     - ``BUFx12f``: a root at the pin, a buffer at the centre of the core, then six levels of two-way branching
+     - An H-tree over a grid of 16 by 4 regions of 28.1 x 28.1 um. Branches run 112, 56, 28 and 14 um along the strip and 28 and 14 um across it, with a repeater at the midpoint of the two 112 um branches
+   * - Region
+     - One buffer for each region that holds registers
+     - At the centre of the region, moved just clear of a bank where the centre falls on one
+   * - Branch
+     - One buffer for every ten leaf drivers of a region at most, within 24 um of half perimeter
+     - At the centre of its leaf drivers
+   * - Leaf
+     - A buffer for free registers, or a copy of the clock gate for gated ones, with the gate's enable and test enable
+     - At the centre of at most 28 registers of one gate, or of the free registers, within 24 um of half perimeter
+
+Register density differs about tenfold along the strip, from under 10 leaf drivers in the regions at the east end to over 100 in the regions of the correlators' alignment buffers. The branch level keeps the load of every region and branch buffer within the same range. The leaf groups are made by cutting each gate's registers, and the free ones, across the longer side of their box, in proportion to the number of groups on each side, so one gate's groups come out even. A cut for span alone leaves at least six registers in a group, because a driver of one or two registers is faster than any cell can be made to match. The original clock gates are removed once every register has a copy above it. Sign-off's equivalence check proves clock gates as enables and accepts cloned gates.
+
+An ICG and a buffer of the same drive have nearly the same delay, which makes a gated and a free leaf interchangeable. From the Liberty tables with a 40 ps input edge:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Cell, load
+     - SS
+     - TT
+     - FF
+   * - ``ICGx3`` / ``BUFx3``, 20 fF
+     - 57.7 / 58.4 ps
+     - 40.1 / 40.9 ps
+     - 29.7 / 30.2 ps
+   * - ``ICGx5`` / ``BUFx5``, 30 fF
+     - 60.5 / 61.8 ps
+     - 43.1 / 44.6 ps
+     - 32.5 / 33.8 ps
+   * - ``ICGx8DC`` / ``BUFx12f``, 40 fF
+     - 45.9 / 41.4 ps
+     - 31.9 / 30.3 ps
+     - 23.6 / 23.3 ps
+
+``flow/clock_balance.tcl`` then sizes the tree on the propagated clock at the slow corner, with the platform's clock wire estimate, which came within 3% of run 7's extracted clock slew. Each leaf driver is first sized so that its latest register sees it 50 ps after its input. The region buffers, the branch buffers and the leaf drivers are then sized, from the top down and twice over, toward the median arrival at the inputs that they drive. A cell whose error changes sign goes back to the better of its last two sizes and stays there. Any driver whose loads see more than 75 ps is then sized up, which leaves room below the SDC's 85 ps once the nets are routed. The step reports the insertion delay and the skew over all registers at both corners.
+
+The bank clock pins are sinks of the free leaf groups like any register. ``flow/post_cts.tcl`` then reads the constraints again, so that port budgets follow the built tree, and repairs setup and hold. The trunk nets are routed with double spacing. ``ring_clk`` has its own small tree from the tree builder.
+
+Sign-off holds the registers on port paths within 5% of the period (58.8 ps) of the mean arrival, and the project holds the skew over all core registers to the same figure. The first and last register of each scan chain count as port registers.
 
 Scan
 ----
