@@ -1,7 +1,7 @@
 # Routing settings
 
 # Give the clock trunk double spacing, since its long runs set the balance
-# between the eight taps. M2 to M7 allow only rectangles, so a double-width
+# between the 64 regions. M2 to M7 allow only rectangles, so a double-width
 # wire that ends on a via is a violation that detailed routing never clears.
 create_ndr -name clock_trunk -spacing {*2}
 set trunk_nets 0
@@ -21,8 +21,7 @@ set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4 0.25
 set_global_routing_layer_adjustment M5-M7 0.15
 
-# Repair hold after global routing to 15 ps. In run 7, hold at FF read +10 ps
-# here and -1.1 ps in sign-off, on input paths such as ph_row[9]. A margin of
-# 25 ps in run 8 found 16,315 endpoints to repair and had inserted 1,601
-# buffers for the first 5 ps of it.
-set ::env(HOLD_SLACK_MARGIN) 15
+# Repair hold after global routing to 20 ps. Run 7's FF hold moved from
+# +10 ps on global routes to -8.1 ps on the ECO stage's extraction, a shift
+# of 18 ps, and to -1.1 ps in sign-off.
+set ::env(HOLD_SLACK_MARGIN) 20
