@@ -80,11 +80,20 @@ One row per run of the flow that decided something. From run 5 on, the slack at 
      - 133,982 instances at global routing
      - ``run7.rst``
    * - 8
-     - global routing (reset, grid, scan port, clock and margin fixes)
-     - +0.29 after the tree; -12.5 at global routing
-     - -22.6 at global routing
-     - +10.0 after the tree; +10.8 at global routing
+     - final database and GDS (reset, grid, scan port, clock and margin fixes), ECO report-only, whole sign-off run and ``make signoff`` completed (FAIL: 21 checks passed; gatesim and IR pass under stale pending rows; DRC, slack, clocks and electrical open)
+     - +0.29 after the tree; -12.5 at global routing; +15.5 on extracted parasitics
+     - -22.6 at global routing; 0 on extracted parasitics
+     - +10.8 at global routing; -0.58 at FF in sign-off (1 endpoint)
      - 0
-     -
+     - 0 router markers after eight passes; sign-off DRC M6.AUX.3 20
      - 123,654 after synthesis; 136,323 instances at global routing
      - ``run8.rst``
+   * - 9
+     - clock tree balanced by construction, on run 8's placement; global routing
+     - -10.4 after the tree (test-enable pins of the gate copies only; worst data path +0.9); +0.3 at global routing before hold repair
+     -
+     - +10.0 after the tree (2,573 hold buffers)
+     - 0
+     -
+     - 
+     - ``run9.rst``

@@ -112,4 +112,55 @@ Global routing left no overflow, 23.11% of the resources used::
 
 Its repair fixed 25 slew violations with 49 buffers and ended setup at -9.67 ps on 2 endpoints in the track unit's filter multiplier (TNS -11.4 ps). Hold repair to 15 ps found 3,153 endpoints under the margin and inserted 3,419 buffers, ending at +15.0 ps. The stage took 4,537 s at 8 threads (peak 5.0 GB). Its closing metrics on the global routes (``5_1_grt.json``) read setup -12.5 ps (TNS -22.6 ps), hold +10.8 ps, 136,323 instances and 49.2% utilization including the banks.
 
-Setup is 12.5 ps short at global routing, against +0.04 ps in run 7. Run 7 gained 7 ps from global routing to extraction, so the miss may persist after routing; it sits in the filter multiplier, which run 7 met. Detailed routing of ``grt.odb`` (about 3 h 15 min at 12 threads in run 7), the final stage and the whole sign-off run are the next steps.
+Setup is 12.5 ps short at global routing, against +0.04 ps in run 7. Run 7 gained 7 ps from global routing to extraction, so the miss may persist after routing; it sits in the filter multiplier, which run 7 met.
+
+Detailed routing, final and sign-off
+------------------------------------
+
+Detailed routing of ``grt.odb`` took 3 h 12 min at 12 threads (peak 46.8 GB). The router's markers fell from 41,996 after the first pass to 5,714, 4,223, 119, 16, 1 and 1, and none were left after the eighth pass (916,544 um of wire, no antenna violation). The ECO stage ran report-only (``ECO_REPORT_ONLY=1``) and read, on its own extraction::
+
+    before  setup SS     15.5 ps  FF    252.7 ps   hold SS     30.3 ps  FF     -0.6 ps
+
+Setup gained 28 ps from global routing to extraction, against 7 ps in run 7, so the -12.5 ps in the filter multiplier came from the global-route parasitic estimate and needed no fix. Hold at FF moved from +10.8 ps on global routes to -0.6 ps, a shift of 11.4 ps (18.9 ps in run 7). The final stage took 18 minutes at 8 threads and its report read setup +15.5 ps and hold -1.06 ps at FF on 2 endpoints.
+
+``make NUM_CORES=8 ECO_REPORT_ONLY=1 signoff SIGNOFF_ARGS="-j 10 --record"`` then ran the whole sign-off run (2,858 s)::
+
+    SIGNOFF FAIL pdaf_wsched (not signed off): 21 passed; failed: gatesim, ir; open: drc, slack, clocks, electrical
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Check
+     - Run 7
+     - Run 8
+   * - gatesim
+     - synthesized netlist fails every test from random start seed 3
+     - passes; fails only because its pending row stood
+   * - ir
+     - VDD 10.8%, VSS 7.9%
+     - passes; fails only because its pending row stood
+   * - routing, lvs
+     - pass on the rebuilt final only
+     - pass
+   * - drc
+     - M6.W.2 289, V7.M7.EN.1 70 (rebuilt final)
+     - M6.AUX.3 20 ('M6 may not bend') at the lower ends of the bank grid's stacks over ``u_bank[4]``
+   * - slack
+     - hold FF -1.1 ps on 3 endpoints; setup +7.0 ps
+     - hold FF -0.58 ps on 1 endpoint (``u_xbar/write_data[56]`` to ``u_bank[2]`` ``wd_in[56]``); setup +15.5 ps
+   * - clocks
+     - port registers up to 96.8 ps from the mean at SS (20 of 322 over)
+     - up to 89.4 ps at SS (3 of 322 over, ``u_writer/skid_row[6]``), and 114 clock pins over 60 ps at TT (123.7 ps at ``u_corr[0]/buffer[400]``)
+   * - electrical
+     - data-pin slew over 320 ps on 89 pins at SS, unbuffered ``scan_out[2]``
+     - 3 pins over at SS (339.8 ps at ``u_corr[0]/pass_sums[129]`` SI)
+
+The M6 markers sit where a 4-row M5-to-M6 via of the bank grid, whose M6 pad spans x 255.312 to 255.432 um, meets the M6-to-M7 via above it, whose pad spans 255.345 to 255.399 um, at y 73.136 um. The two pads meet with a jog, which the deck reads as a bent M6 shape. Only 111 of the 552 windows were run, so other banks' stacks may carry the same markers. The grid is a floorplan input, so the fix needs a new run from the floorplan.
+
+The clock failures are those of run 8's patched tree. Run 9 replaces it (``run9.rst``).
+
+.. image:: img/run8_final.png
+   :width: 100%
+
+The picture shows run 8's final layout, with the banks at the north and south edges.

@@ -1,0 +1,64 @@
+Run 9: a clock tree balanced by construction
+============================================
+
+Run 9 starts from run 8's placement (the same synthesis, floorplan and placement inputs) and replaces the clock tree. Run 8's tree hung the 90 clock gates on bare trunk taps with the free registers one buffer lower, let the tree builder make a tree of its own below every gate and every tap, and then patched the result: 61 clock nets split for slew and 358 port registers lifted or delayed. On estimates it left a skew of 179 ps over the 18,892 core registers and an insertion delay of 398 to 578 ps at SS.
+
+What changed
+------------
+
+``flow/cts.tcl`` now builds the whole core tree itself (see the floorplan guide, section Clock tree). An H-tree of ``BUFx12f`` runs from the pin to the centres of a 16 by 4 grid of regions. Each region buffer drives branch buffers of up to ten leaf drivers, and each leaf driver drives up to 28 registers within 24 um. A gated group gets a copy of its clock gate as its leaf driver, and a free group a buffer, so every register sees the same cells from the pin. The bank clock pins, at 25 fF each, get leaf drivers of their own. ``flow/clock_balance.tcl`` then sizes the leaf drivers to 50 ps at SS, balances regions, branches and leaves from the top down toward the median arrival at their loads, and sizes up any driver whose loads see more than 75 ps. ``flow/clock_split.tcl``, ``flow/port_skew.tcl`` and the bank pin hookup left the flow. Global routing now repairs hold to 20 ps.
+
+Trials on run 8's placement
+---------------------------
+
+Each variant was judged at the clock-tree stage on the platform's clock wire estimate at SS, before any routing. The figures are over all 18,892 core registers, from the balance step's own report.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 14 18 20
+
+   * - Variant
+     - Skew SS
+     - Skew FF
+     - Insertion SS
+     - Worst slew below the regions
+   * - Region buffer straight to 2,164 leaf drivers
+     - 242.0 ps
+     - 198.9 ps
+     - 327.9 to 570.0 ps
+     - 597.6 ps
+   * - Branch level added, leaves trimmed to the median
+     - 55.0 ps
+     - 31.9 ps
+     - 362.1 to 417.1 ps
+     - 158.9 ps
+   * - ``ICGx1`` left out, groups of at least six, leaf delay 50 ps
+     - 49.8 ps
+     - 37.1 ps
+     - 367.3 to 417.1 ps
+     - 137.6 ps
+   * - Run 9: balance on each stage's own loads, bank pins alone, slew pass
+     - 44.3 ps
+     - 37.8 ps
+     - 365.9 to 410.2 ps
+     - 83.0 ps
+
+The first variant showed the cause of its skew in the regions' loads. The H-tree delivered the edge to all 64 region buffers within 5.3 ps (307.7 to 313.0 ps), but the regions held from 1 to 125 leaf drivers, and the busiest, over the correlators' alignment buffers, saw edges of 300 to 418 ps. The branch level fixed that. In the second variant the trim had made 541 leaf drivers ``ICGx1`` to slow them down, and their edges reached 159 ps. In the third the balance of each level was judged on the mean arrival at all registers below it, which mixed the errors of the levels below, and a branch buffer was sized down to ``BUFx5`` under ten leaf drivers (137.6 ps). A bank clock pin loads its net with 25 fF, as much as about 40 registers, and in a group of registers its leaf driver stayed too slow at the largest size.
+
+Clock tree stage
+----------------
+
+The stage took 3,436 s at 4 threads while run 8's detailed routing ran beside it, about 45 minutes of it in the balance step. The tree has 1,317 leaf drivers on 160 branch buffers. From the log::
+
+    clock tree: H-tree of 8 buffer levels to 64 regions
+    clock tree: 1317 leaf drivers on 160 branch buffers for 9108 free sinks and 90 gates
+    clock balance: clk at slow, insertion 365.9 to 410.2 ps, mean 392.2 ps, skew 44.3 ps over 18892 registers
+    clock balance: clk at fast, insertion 243.3 to 281.1 ps, mean 259.7 ps, skew 37.8 ps over 18892 registers
+    clock balance: worst slew below the regions 83.0 ps
+
+The leaf rounds stopped with errors of 18 to 45 ps at a few leaf drivers that reached the end of their size ladder, and the last slew round still sized up two cells, so the slew pass needs more rounds. Repair after the tree inserted 2,573 hold buffers to 10 ps, against 3,361 in run 8. Setup repair stopped at -10.4 ps, on the test enable pins of the gate copies: ``scan_en`` now fans out through one buffer tree to 1,317 gate copies in place of 90 gates. Both sign-off modes hold ``scan_en`` and ``test_mode`` constant, so these pins are timed only in the flow. The worst data path, in the filter multiplier (``u_track/u_filter/g_multiplier[0]``), had +0.9 ps.
+
+.. image:: img/run9_cts.png
+   :width: 100%
+
+The picture shows the tree's cells after the clock-tree stage, highlighted over the eight banks (``scripts/save_clock_tree_image.tcl``, scaled to 1,600 pixels). The copies of the clock gates crowd over the correlators' alignment buffers in the west half and the middle of the strip, and the free leaf buffers spread thinly over the track unit at the east end.
