@@ -62,3 +62,15 @@ The leaf rounds stopped with errors of 18 to 45 ps at a few leaf drivers that re
    :width: 100%
 
 The picture shows the tree's cells after the clock-tree stage, highlighted over the eight banks (``scripts/save_clock_tree_image.tcl``, scaled to 1,600 pixels). The copies of the clock gates crowd over the correlators' alignment buffers in the west half and the middle of the strip, and the free leaf buffers spread thinly over the track unit at the east end.
+
+The project's clock check (``scripts/check_clock_tree.tcl``) on the clock-tree database, with ``TREE_BUILT=1`` and the same wire estimate as run 8's record, passes for ``clk`` at both corners and fails for ``ring_clk``::
+
+    ok   clk func SS: 22102 tree pins, worst slew 79.9 ps at u_corr[0]/g_entry[8].u_entry_gate/u_icg_leaf_2/CLK, limit 85 ps
+    ok   clk SS: insertion 387.5 / 417.1 / 437.6 ps (min / mean / max) over 18892 flops, skew 50.1 ps, limit 58.8 ps, SRAM clock pins 410.0 to 429.7 ps
+    FAIL ring_clk func SS: 565 tree pins, worst slew 147.8 ps at clkbuf_leaf_38_ring_clk/A, limit 85 ps, 3 over: {wire16758/A 128.8} {clkbuf_leaf_39_ring_clk/A 127.8} {clkbuf_leaf_38_ring_clk/A 147.8}
+    ok   clk func FF: 22102 tree pins, worst slew 73.0 ps at u_corr[1]/u_clock_gate/u_icg_leaf_33/CLK, limit 85 ps
+    ok   clk FF: insertion 254.9 / 272.8 / 299.3 ps (min / mean / max) over 18892 flops, skew 44.4 ps, limit 58.8 ps, SRAM clock pins 266.7 to 283.0 ps
+
+On the same check run 8's tree had 7 pins over at SS (101.2 ps) and a skew of 179.3 ps. The check takes the latency midway between early and late arrival with the SDC's derates, so its skew reads 5.8 ps above the balance step's. ``ring_clk`` keeps the tree builder's tree, built on the M5 estimate, behind ``wire16758``, a buffer that placement's repair put on the long net from the ``ring_clk`` pin. Run 8 failed the same check at the same cells (133.5 ps at SS on estimates, 96.1 ps at ``wire16758/A`` on extracted parasitics), and the ring clock needs the same care as the core clock in the next change of the clock-tree stage.
+
+Not done in this run: the slew step's third round still resized two cells, so the step needs more rounds; the ``scan_en`` buffer tree to the gate copies is left to repair; the leaf drivers that reached the end of their size ladder keep errors of up to 45 ps against the median, which the skew figures above include.
