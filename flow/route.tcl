@@ -21,7 +21,8 @@ set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4 0.25
 set_global_routing_layer_adjustment M5-M7 0.15
 
-# Repair hold after global routing to 20 ps. Run 7's FF hold moved from
-# +10 ps on global routes to -8.1 ps on the ECO stage's extraction, a shift
-# of 18 ps, and to -1.1 ps in sign-off.
-set ::env(HOLD_SLACK_MARGIN) 20
+# Repair hold after global routing to 15 ps. Run 8's FF hold moved from
+# +10.8 ps on global routes to -0.6 ps on the ECO stage's extraction, a
+# shift of 11.4 ps. A margin of 20 ps on run 9's tree found 8,485 endpoints
+# to repair and had not finished after 80 minutes at 4 threads.
+set ::env(HOLD_SLACK_MARGIN) 15
