@@ -74,3 +74,8 @@ The project's clock check (``scripts/check_clock_tree.tcl``) on the clock-tree d
 On the same check run 8's tree had 7 pins over at SS (101.2 ps) and a skew of 179.3 ps. The check takes the latency midway between early and late arrival with the SDC's derates, so its skew reads 5.8 ps above the balance step's. ``ring_clk`` keeps the tree builder's tree, built on the M5 estimate, behind ``wire16758``, a buffer that placement's repair put on the long net from the ``ring_clk`` pin. Run 8 failed the same check at the same cells (133.5 ps at SS on estimates, 96.1 ps at ``wire16758/A`` on extracted parasitics), and the ring clock needs the same care as the core clock in the next change of the clock-tree stage.
 
 Not done in this run: the slew step's third round still resized two cells, so the step needs more rounds; the ``scan_en`` buffer tree to the gate copies is left to repair; the leaf drivers that reached the end of their size ladder keep errors of up to 45 ps against the median, which the skew figures above include.
+
+Global routing
+--------------
+
+The first attempt repaired hold to 20 ps, from run 7's shift of 18 ps between global routes and extraction. Global routing itself left no overflow (22.66% of the resources used), and repair before the hold step fixed 114 slew violations with 300 buffers and brought setup to +0.3 ps. The hold step then found 8,485 endpoints under the margin, against 3,153 at 15 ps in run 8, and after 40 minutes at 4 threads it had placed 3,372 buffers and was still stuck at +12.5 ps on ``u_bank[3]/u_ram/addr_in[4]``. It was stopped. Run 8, routed meanwhile, measured a shift of 11.4 ps, so the margin went back to 15 ps and the stage was started again at 10 threads.
