@@ -107,7 +107,7 @@ The core clock reaches 18,892 registers and the eight SRAM clock pins, and 9,792
      - At the centre of its leaf drivers
    * - Leaf
      - A buffer for free registers, or a copy of the clock gate for gated ones, with the gate's enable and test enable
-     - At the centre of at most 28 registers of one gate, or of the free registers, within 24 um of half perimeter
+     - At the centre of at most 28 registers of one gate, or of the free registers, within 24 um of half perimeter, or beside a bank clock pin
 
 Register density differs about tenfold along the strip, from under 10 leaf drivers in the regions at the east end to over 100 in the regions of the correlators' alignment buffers. The branch level keeps the load of every region and branch buffer within the same range. The leaf groups are made by cutting each gate's registers, and the free ones, across the longer side of their box, in proportion to the number of groups on each side, so one gate's groups come out even. A cut for span alone leaves at least six registers in a group, because a driver of one or two registers is faster than any cell can be made to match. The original clock gates are removed once every register has a copy above it. Sign-off's equivalence check proves clock gates as enables and accepts cloned gates.
 
@@ -136,7 +136,7 @@ An ICG and a buffer of the same drive have nearly the same delay, which makes a 
 
 ``flow/clock_balance.tcl`` then sizes the tree on the propagated clock at the slow corner, with the platform's clock wire estimate, which came within 3% of run 7's extracted clock slew. Each leaf driver is first sized so that its latest register sees it 50 ps after its input. The region buffers, the branch buffers and the leaf drivers are then sized, from the top down and twice over, toward the median arrival at the inputs that they drive. A cell whose error changes sign goes back to the better of its last two sizes and stays there. Any driver whose loads see more than 75 ps is then sized up, which leaves room below the SDC's 85 ps once the nets are routed. The step reports the insertion delay and the skew over all registers at both corners.
 
-The bank clock pins are sinks of the free leaf groups like any register. ``flow/post_cts.tcl`` then reads the constraints again, so that port budgets follow the built tree, and repairs setup and hold. The trunk nets are routed with double spacing. ``ring_clk`` has its own small tree from the tree builder.
+Each bank clock pin gets a leaf buffer of its own, because it loads its net with 25 fF, as much as about 40 registers. ``flow/post_cts.tcl`` then reads the constraints again, so that port budgets follow the built tree, and repairs setup and hold. The trunk nets are routed with double spacing. ``ring_clk`` has its own small tree from the tree builder.
 
 Sign-off holds the registers on port paths within 5% of the period (58.8 ps) of the mean arrival, and the project holds the skew over all core registers to the same figure. The first and last register of each scan chain count as port registers.
 
