@@ -109,7 +109,7 @@ The core clock reaches 18,892 registers and the eight SRAM clock pins, and 9,792
      - A buffer for free registers, or a copy of the clock gate for gated ones, with the gate's enable and test enable
      - At the centre of at most 28 registers of one gate, or of the free registers, within 24 um of half perimeter, or beside a bank clock pin
 
-Register density differs about tenfold along the strip, from under 10 leaf drivers in the regions at the east end to over 100 in the regions of the correlators' alignment buffers. The branch level keeps the load of every region and branch buffer within the same range. The leaf groups are made by cutting each gate's registers, and the free ones, across the longer side of their box, in proportion to the number of groups on each side, so one gate's groups come out even. A cut for span alone leaves at least six registers in a group, because a driver of one or two registers is faster than any cell can be made to match. The original clock gates are removed once every register has a copy above it. Sign-off's equivalence check proves clock gates as enables and, by its own description, handles cloned gates. It has not yet run on a layout with the copies.
+Register density differs about tenfold along the strip, from under 10 leaf drivers in the regions at the east end to over 100 in the regions of the correlators' alignment buffers. The branch level keeps the load of every region and branch buffer within the same range. The leaf groups are made by cutting each gate's registers, and the free ones, across the longer side of their box, in proportion to the number of groups on each side, so one gate's groups come out even. A cut for span alone leaves at least six registers in a group, because a driver of one or two registers is faster than any cell can be made to match. The original clock gates are removed once every register has a copy above it. Sign-off's equivalence check proves clock gates as enables, and it passed on run 9's clock-tree database with the copies in place, as did its structure check.
 
 An ICG and a buffer of the same drive have nearly the same delay, which makes a gated and a free leaf interchangeable. From the Liberty tables with a 40 ps input edge:
 

@@ -79,3 +79,5 @@ Global routing
 --------------
 
 The first attempt repaired hold to 20 ps, from run 7's shift of 18 ps between global routes and extraction. Global routing itself left no overflow (22.66% of the resources used), and repair before the hold step fixed 114 slew violations with 300 buffers and brought setup to +0.3 ps. The hold step then found 8,485 endpoints under the margin, against 3,153 at 15 ps in run 8, and after 40 minutes at 4 threads it had placed 3,372 buffers and was still stuck at +12.5 ps on ``u_bank[3]/u_ram/addr_in[4]``. It was stopped. Run 8, routed meanwhile, measured a shift of 11.4 ps, so the margin went back to 15 ps and the stage was started again at 10 threads.
+
+Sign-off's ``equiv`` and ``structure`` checks were run on the clock-tree database, copied as the final database into a scratch checkout with the synthesized netlist (``signoff run signoff/pdaf_wsched.toml --only equiv,structure -j 2``). Both passed with the 1,317 gate copies in place of the 90 gates (equiv 6 of 6 items in 86 s, structure 7 of 7).
