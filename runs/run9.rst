@@ -61,7 +61,7 @@ The leaf rounds stopped with errors of 18 to 45 ps at a few leaf drivers that re
 .. image:: img/run9_cts.png
    :width: 100%
 
-The picture shows the tree's cells after the clock-tree stage, highlighted over the eight banks (``scripts/save_clock_tree_image.tcl``, scaled to 1,600 pixels). The copies of the clock gates crowd over the correlators' alignment buffers in the west half and the middle of the strip, and the free leaf buffers spread thinly over the track unit at the east end.
+The picture shows the tree's cells after the clock-tree stage, highlighted over the eight banks (``scripts/save_layout_image.tcl`` with ``CLOCK_TREE=1``, scaled to 1,600 pixels). The copies of the clock gates crowd over the correlators' alignment buffers in the west half and the middle of the strip, and the free leaf buffers spread thinly over the track unit at the east end.
 
 The project's clock check (``scripts/check_clock_tree.tcl``) on the clock-tree database, with ``TREE_BUILT=1`` and the same wire estimate as run 8's record, passes for ``clk`` at both corners and fails for ``ring_clk``::
 
