@@ -156,11 +156,11 @@ Setup gained 28 ps from global routing to extraction, against 7 ps in run 7, so 
      - data-pin slew over 320 ps on 89 pins at SS, unbuffered ``scan_out[2]``
      - 3 pins over at SS (339.8 ps at ``u_corr[0]/pass_sums[129]`` SI)
 
-Sign-off's gate-level simulation ran every bench case on the synthesized and the final netlist, from three random starts and from all ones, and all passed. The throughput cases gave the same figures on both netlists from every start as on RTL, for example on the final netlist from seed 1 (``gatesim/final``)::
+Sign-off's gate-level simulation ran every bench case on the synthesized and the final netlist, from three random starts and from all ones, and all passed. The throughput cases gave the same figures on both netlists from every start as on RTL: 2,052 cycles for set a, 2,024 for set b and 2,012 for set c. The log of set a on the final netlist from seed 1 ends::
 
-    throughput_a: FIGURE window_cycles 2052, FIGURE correlators 6, BENCH PASS
-    throughput_b: FIGURE window_cycles 2024, FIGURE correlators 6, BENCH PASS
-    throughput_c: FIGURE window_cycles 2012, FIGURE correlators 6, BENCH PASS
+    FIGURE window_cycles 2052
+    FIGURE correlators 6
+    BENCH PASS
 
 The M6 markers sit where a 4-row M5-to-M6 via of the bank grid, whose M6 pad spans x 255.312 to 255.432 um, meets the M6-to-M7 via above it, whose pad spans 255.345 to 255.399 um, at y 73.136 um. The two pads meet with a jog, which the deck reads as a bent M6 shape. Only 111 of the 552 windows were run, so other banks' stacks may carry the same markers. The grid is a floorplan input, so the fix needs a new run from the floorplan.
 
