@@ -89,11 +89,11 @@ One row per run of the flow that decided something. From run 5 on, the slack at 
      - 123,654 after synthesis; 136,323 instances at global routing
      - ``run8.rst``
    * - 9
-     - clock tree balanced by construction, on run 8's placement; global routing
-     - -10.4 after the tree (test-enable pins of the gate copies only; worst data path +0.9); +0.3 at global routing before hold repair
-     -
-     - +10.0 after the tree (2,573 hold buffers)
+     - clock tree balanced by construction (44.3 ps of skew at SS on estimates), on run 8's placement; global routing (a first attempt with a 20 ps hold margin stopped)
+     - -10.4 after the tree (test-enable pins of the gate copies only; worst data path +0.9); +0.3 at global routing
+     - 0 at global routing
+     - +10.0 after the tree (2,573 hold buffers); +9.3 at global routing (2,389 hold buffers)
      - 0
      -
-     - 
+     - 131,062 instances at global routing
      - ``run9.rst``

@@ -81,3 +81,27 @@ Global routing
 The first attempt repaired hold to 20 ps, from run 7's shift of 18 ps between global routes and extraction. Global routing itself left no overflow (22.66% of the resources used), and repair before the hold step fixed 114 slew violations with 300 buffers and brought setup to +0.3 ps. The hold step then found 8,485 endpoints under the margin, against 3,153 at 15 ps in run 8, and after 40 minutes at 4 threads it had placed 3,372 buffers and was still stuck at +12.5 ps on ``u_bank[3]/u_ram/addr_in[4]``. It was stopped. Run 8, routed meanwhile, measured a shift of 11.4 ps, so the margin went back to 15 ps and the stage was started again at 10 threads.
 
 Sign-off's ``equiv`` and ``structure`` checks were run on the clock-tree database, copied as the final database into a scratch checkout with the synthesized netlist (``signoff run signoff/pdaf_wsched.toml --only equiv,structure -j 2``). Both passed with the 1,317 gate copies in place of the 90 gates (equiv 6 of 6 items in 86 s, structure 7 of 7).
+
+The second attempt, at 15 ps and 10 threads, took 3,243 s (peak 4.9 GB). Global routing again left no overflow (22.66% of the resources used). Hold repair found 2,367 endpoints under the margin, against 3,153 in run 8, and inserted 2,389 buffers, against 3,419, ending at +15.0 ps. The closing metrics on the global routes (``5_1_grt.json``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Run 8
+     - Run 9
+   * - Setup at SS
+     - -12.5 ps (TNS -22.6 ps)
+     - +0.3 ps (TNS 0)
+   * - Hold at FF
+     - +10.8 ps
+     - +9.3 ps
+   * - Hold buffers
+     - 3,419
+     - 2,389
+   * - Instances
+     - 136,323
+     - 131,062
+
+``build/pdaf_wsched/grt.odb`` of this run is the start of its detailed routing, which has not been run. The ring clock's tree, the slew step's rounds and the ECO stage are open before run 9 can close (see ``signoff/pending``).
