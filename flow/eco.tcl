@@ -1,15 +1,4 @@
-# ECO stage on the routed database: repair the last setup and hold
-# violations on extracted parasitics, then route only what changed.
-#
-# Reads $RESULTS_DIR/5_route.odb and writes the repaired database to
-# $ECO_OUT (the Makefile then hands it to the final stage) and a summary to
-# $ECO_REPORT. When extraction shows no violation at either corner the
-# database is written back unchanged.
-#
-# Order of a round: read the parasitics per corner, remove fillers,
-# start incremental global routing, repair, legalise only new and resized
-# cells, destroy the wires of every net whose pins changed or moved, finish
-# incremental global routing, detailed route, fillers, supply connections.
+# ECO on the routed database
 
 # Load with the synthesis constraints, which carry no reference pins. Read
 # over the routed stage's constraints, the post-tree input delays replaced
@@ -25,9 +14,14 @@ foreach name {ECO_OUT ECO_REPORT FLOW_SDC} {
 }
 set block [ord::get_db_block]
 set report [open $::env(ECO_REPORT) w]
+set started [clock seconds]
 proc say {line} {
   puts $line
   puts $::report $line
+  flush $::report
+}
+proc progress {line} {
+  say [format "eco: %-64s %6.1f min" $line [expr {([clock seconds] - $::started) / 60.0}]]
 }
 
 # Constraints as after the tree, propagated clocks
@@ -62,10 +56,9 @@ proc slacks {label} {
 
 read_parasitics $::env(RESULTS_DIR)/eco_before.spef
 lassign [slacks before] slow_setup slow_hold fast_setup fast_hold
+progress "parasitics read, slacks before"
 # ECO_REPORT_ONLY=1 reports the slacks and hands the routed database on
-# unchanged. The repair's detailed routing visits every region of the block
-# in each of its first three passes, about as long as the routing stage
-# itself, so this mode lets a run reach the final stage first.
+# unchanged, so that a run can reach the final stage without the repair.
 if {[info exists ::env(ECO_REPORT_ONLY)] && $::env(ECO_REPORT_ONLY) eq "1"} {
   say "eco: report only (ECO_REPORT_ONLY=1), database unchanged"
   file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(ECO_OUT)
@@ -106,14 +99,16 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
-global_route -start_incremental
 
 # Repair at both corners with the flow's hold margin, setup first
+# The flow's cell restrictions hold only where a script sets them.
+set_dont_use $::env(DONT_USE_CELLS)
 set hold_margin [expr {[info exists ::env(HOLD_SLACK_MARGIN)] ? $::env(HOLD_SLACK_MARGIN) : 0}]
 if {$worst_setup < 0} {
   repair_timing -setup -setup_margin 0
 }
 repair_timing -hold -hold_margin $hold_margin
+progress "repair done"
 
 # Legalise only the new and resized cells: lock every unchanged one
 set unchanged {}
@@ -145,6 +140,7 @@ foreach net [$block getNets] {
 }
 set added 0
 set moved 0
+set changed_insts [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before_place $name]} {
@@ -157,6 +153,7 @@ foreach inst [$block getInsts] {
     set changed 0
   }
   if {$changed} {
+    dict set changed_insts $name $inst
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial]} {
@@ -170,16 +167,270 @@ dict for {name net} $dirty {
     odb::dbWire_destroy [$net getWire]
   }
 }
+set masters [dict create]
+dict for {name inst} $changed_insts {
+  dict incr masters [[$inst getMaster] getName]
+}
 say "eco: $added new cells, $moved moved or resized, [dict size $dirty] nets to reroute"
+say "eco: masters of the new and moved cells: $masters"
 
-global_route -end_incremental
+# Set aside the guides of every net that keeps its wire
+# Keep them as one string a net, since 1.4 million guides as Tcl lists take
+# gigabytes, and in reverse order, since the database lists a net's newest
+# guide first.
+proc save_guides {net} {
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    set guides [linsert $guides 0 [[$guide getLayer] getName] [[$guide getViaLayer] getName] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+      [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+    rename $box ""
+  }
+  return [join $guides]
+}
+set kept_guides [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    dict set kept_guides [$net getName] [save_guides $net]
+  }
+}
+progress "wires of changed nets destroyed, other guides saved"
+
+# Route globally the nets without wires
+# Global routing on a routed database routes only the nets without wires and
+# counts the others' wires against its capacity. Its incremental mode is not
+# used: it destroys the wire of every net that its callbacks marked, whether
+# or not the net's pins moved, and without -allow_congestion the wires of
+# every net through an overflowed gcell.
+global_route -allow_congestion -verbose
 if {$::trial} {
   say "eco: trial on a globally routed database, stopped before detailed routing"
   slacks trial
   close $report
   exit
 }
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+set unwired 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getTermCount] > 1} {
+    incr unwired
+  }
+}
+progress "global routing done, $unwired nets without wires"
+
+# Reroute also the nets that cross a new or moved cell low
+# The held nets below cannot move, so one that runs over a new cell on M1 or
+# M2, or drops a via there, cannot make room for the cell's pins. On run 7,
+# most markers of the first pass lay between a changed and a held net, and
+# 45 stayed from the fourth pass on, 31 of them M2 shorts.
+set bucket 1000
+set cell_boxes [dict create]
+dict for {name inst} $changed_insts {
+  set box [$inst getBBox]
+  set cell [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  for {set x [expr {[$box xMin] / $bucket}]} {$x <= [$box xMax] / $bucket} {incr x} {
+    for {set y [expr {[$box yMin] / $bucket}]} {$y <= [$box yMax] / $bucket} {incr y} {
+      dict lappend cell_boxes $x,$y $cell
+    }
+  }
+}
+set paths [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set element [odb::dbWirePathShape]
+proc crosses_cells {net} {
+  $::paths begin [$net getWire]
+  while {[$::paths getNextPath $::path]} {
+    while {[$::paths getNextShape $::element]} {
+      set shape [odb::dbWirePathShape_shape_get $::element]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL" || [[$via getBottomLayer] getRoutingLevel] > 2} {
+          continue
+        }
+      } elseif {[[$shape getTechLayer] getRoutingLevel] > 2} {
+        continue
+      }
+      set x1 [$shape xMin]
+      set y1 [$shape yMin]
+      set x2 [$shape xMax]
+      set y2 [$shape yMax]
+      for {set x [expr {$x1 / $::bucket}]} {$x <= $x2 / $::bucket} {incr x} {
+        for {set y [expr {$y1 / $::bucket}]} {$y <= $y2 / $::bucket} {incr y} {
+          if {![dict exists $::cell_boxes $x,$y]} {
+            continue
+          }
+          foreach cell [dict get $::cell_boxes $x,$y] {
+            lassign $cell cx1 cy1 cx2 cy2
+            if {$x1 < $cx2 && $cx1 < $x2 && $y1 < $cy2 && $cy1 < $y2} {
+              return 1
+            }
+          }
+        }
+      }
+    }
+  }
+  return 0
+}
+set crossing 0
+foreach name [dict keys $kept_guides] {
+  set net [$block findNet $name]
+  if {[crosses_cells $net]} {
+    odb::dbWire_destroy [$net getWire]
+    dict unset kept_guides $name
+    incr crossing
+  }
+}
+say "eco: $crossing more nets cross the new and moved cells on M1 or M2, rerouted too"
+
+# Hold every other routed net as special wiring during detailed routing
+# With any routed regular net in the design, the router's first three passes
+# run in its incremental mode, which loads every routed net into each worker
+# of the whole die, so each pass costs as much as the first pass of a full
+# route (run 7). Special nets are fixed shapes to the router, so it routes as
+# on an unrouted design and skips every worker without a net to route. Their
+# guides must go too, or the router would take them as nets to route, and
+# their wires are detached, since the router's write-back destroys every
+# wire in the block that is not FIXED (io::Writer::updateDb).
+proc hold_net {net} {
+  set swire [odb::dbSWire_create $net ROUTED]
+  $::paths begin [$net getWire]
+  while {[$::paths getNextPath $::path]} {
+    while {[$::paths getNextShape $::element]} {
+      set shape [odb::dbWirePathShape_shape_get $::element]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        lassign [$shape getViaXY] x y
+        odb::dbSBox_create $swire $via $x $y STRIPE
+        continue
+      }
+      set x1 [$shape xMin]
+      set y1 [$shape yMin]
+      set x2 [$shape xMax]
+      set y2 [$shape yMax]
+      # Widen a box with two odd sides by 1 nm, since the router rejects it
+      # (DRT-0102) when it turns special boxes into paths.
+      if {($x2 - $x1) % 2 && ($y2 - $y1) % 2} {
+        incr x2
+      }
+      odb::dbSBox_create $swire [$shape getTechLayer] $x1 $y1 $x2 $y2 STRIPE
+    }
+  }
+  set wire [$net getWire]
+  $wire detach
+  $net clearGuides
+  $net setSpecial
+  return $wire
+}
+set held {}
+foreach name [dict keys $kept_guides] {
+  set net [$block findNet $name]
+  lappend held $net [hold_net $net]
+}
+progress "[expr {[llength $held] / 2}] routed nets held as special wiring"
+
+# Give new and moved cells the pin access of a placed twin
+# Pin access took 8 minutes at 4 threads even with the held nets' pins left
+# out (24 with them, run 7), and every unchanged pin keeps its access points
+# in the database. The router gives cells of one master and orientation the
+# same access wherever their origins lie at the same offsets to the
+# preferred tracks of the lowest layers, so a twin's access serves exactly.
+set track_steps {}
+foreach grid [$block getTrackGrids] {
+  set layer [$grid getTechLayer]
+  if {[$layer getRoutingLevel] > 3} {
+    continue
+  }
+  if {[$layer getDirection] eq "VERTICAL"} {
+    for {set i 0} {$i < [$grid getNumGridPatternsX]} {incr i} {
+      lappend track_steps x [lindex [$grid getGridPatternX $i] 2]
+    }
+  } else {
+    for {set i 0} {$i < [$grid getNumGridPatternsY]} {incr i} {
+      lappend track_steps y [lindex [$grid getGridPatternY $i] 2]
+    }
+  }
+}
+proc access_class {inst} {
+  lassign [$inst getLocation] x y
+  set class "[[$inst getMaster] getName] [$inst getOrient]"
+  foreach {axis step} $::track_steps {
+    lappend class [expr {($axis eq "x" ? $x : $y) % $step}]
+  }
+  return $class
+}
+set twins [dict create]
+foreach inst [$block getInsts] {
+  if {![dict exists $changed_insts [$inst getName]] && [[$inst getMaster] isCore]} {
+    set class [access_class $inst]
+    if {![dict exists $twins $class]} {
+      dict set twins $class $inst
+    }
+  }
+}
+set without_twin 0
+dict for {name inst} $changed_insts {
+  set class [access_class $inst]
+  if {![dict exists $twins $class]} {
+    incr without_twin
+    continue
+  }
+  set twin [dict get $twins $class]
+  $inst setPinAccessIdx [$twin getPinAccessIdx]
+  foreach iterm [$inst getITerms] {
+    foreach point [[$twin findITerm [[$iterm getMTerm] getName]] getPrefAccessPoints] {
+      $iterm setAccessPoint [$point getMPin] $point
+    }
+  }
+}
+set access_args {}
+if {$without_twin == 0} {
+  lappend access_args -no_pin_access
+  say "eco: [dict size $changed_insts] new or moved cells took the pin access of a placed twin"
+} else {
+  say "eco: $without_twin new or moved cells have no placed twin, pin access computed again"
+}
+
+# Route the changed nets
+set end_iteration 20
+if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
+  set end_iteration $::env(DETAILED_ROUTE_END_ITERATION)
+}
+set_debug_level DRT workers 1
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
+  -droute_end_iter $end_iteration -verbose 1 {*}$access_args
+set markers [detailed_route_num_drvs]
+progress "detailed routing done, $markers router markers"
+
+# Release the held nets and give back their guides
+set tech [ord::get_db_tech]
+foreach {net wire} $held {
+  foreach swire [$net getSWires] {
+    odb::dbSWire_destroy $swire
+  }
+  $net clearSpecial
+  $wire attach $net
+  foreach {layer via_layer x1 y1 x2 y2 congested jumper term} [dict get $kept_guides [$net getName]] {
+    set box [odb::new_Rect $x1 $y1 $x2 $y2]
+    set created [odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via_layer] $box $congested]
+    odb::delete_Rect $box
+    if {$jumper} {
+      $created setIsJumper 1
+    }
+    if {$term} {
+      $created setIsConnectedToTerm 1
+    }
+  }
+}
+progress "held nets released"
+
+# Check antennas on every net
+set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]
+say "eco: $markers router markers, $antenna_nets nets with antenna violations"
+
+# Refill the rows and connect supplies
 if {[info exists ::env(FILL_CELLS)] && $::env(FILL_CELLS) ne ""} {
   filler_placement $::env(FILL_CELLS)
 }
@@ -189,6 +440,7 @@ global_connect
 # one ordered path and drops the router's patch shapes. Run 7 wrote it after
 # and lost all 245,145 patches, and the bare via pads failed sign-off's DRC.
 write_db $::env(ECO_OUT)
+progress "database written"
 
 # Judge the result on a fresh extraction
 define_process_corner -ext_model_index 0 X
@@ -196,4 +448,5 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/eco_after.spef
 read_parasitics $::env(RESULTS_DIR)/eco_after.spef
 slacks after
+progress "extracted, slacks after"
 close $report
