@@ -240,3 +240,129 @@ The ECO stage was tried on run 7's routed database with extracted parasitics (se
 The first trial moved hold by 0.6 ps only. The second broke setup by more than a nanosecond, also with each swap taken back where the setup slack through the swapped pin fell below 15 ps, and the cause was not found. Neither is part of the flow. The first attempt at the ECO stage for the rebuilt final (below) stopped when OpenSTA crashed (ORD-2018) in its first timing update, after the post-tree constraints had been read over the routed stage's own, whose input delays carry reference pins. The same load at the same thread count did not crash in a trial session, so the crash does not happen every time. The ECO stage now loads the routed database with the synthesis constraints, which carry none.
 
 The full repair was also tried with extraction in its own session, so that the routed database kept its patches. Its hold repair inserted 434 buffers for the 443 endpoints under -8.1 ps and left 866 nets to reroute, and detailed routing again visited the whole block: pass 0 reached 10% after 11 minutes at 4 threads (21.9 GB), against 4 min 54 s at 12 threads in the first attempt. Dropped patches were therefore not the cause. The trial was stopped there, and the stage's own repair remains untried to its end.
+
+Incremental ECO on the routed database
+--------------------------------------
+
+The ECO stage now reroutes only the nets that the repair changes, together with the nets that cross the new cells low, and keeps every other wire of the routed block. It was run on run 7's routed database (the route stage's ``5_3_fillcell.odb``, byte for byte the ``5_route.odb`` that the ECO stage reads) at 4 threads, with ``flow/eco.tcl`` as committed, by the two commands of the Makefile's ECO rule. The extraction session took 2 min 21 s and ran once, and the ECO session reused its parasitics in each trial.
+
+Two things made the old stage revisit the whole block. With any routed regular net in the design, the detailed router (OpenROAD ``drt``) runs the first three passes of its schedule in its incremental mode (``FlexDR::main``), and those passes cover the die with workers of 7 × 7 gcells. In that mode each worker loads every routed net that crosses it, not only the unrouted ones (``FlexDRWorker::initNets``), so no worker is ever empty and skipped (``FlexDRWorker::init``), and in pass 1 no worker is skipped for want of markers either (``FlexDRWorker::initMarkers``). Each pass therefore cost as much as the first pass of a full route, whatever the number of changed nets. The same loading is why DRT-1231 (a pin without an access point) can stop such a run on nets that were not touched, since the router raises it for any net that a worker loads. Besides, ``global_route -end_incremental`` destroys the wire of every net that its callbacks marked, whether or not its pins moved (``GlobalRouter::updateDirtyNets``), and every call resets ``-allow_congestion``, so an overflow on the routed block also destroyed the wires of every net through the overflowed gcells. The fillers carry no signal pins, the locked legalisation moved only the new cells, and a re-read database keeps every routed wire, so none of these marked the block dirty.
+
+The stage now destroys the wires of the changed nets and routes them globally with a plain ``global_route -allow_congestion``, which routes only nets without wires and counts the other wires against its capacity. Nets with a shape on M1 or M2, or a via from them, over a new or moved cell are rerouted too. Every other routed net is held as special wiring during detailed routing: its shapes become fixed special boxes, its guides are set aside, and its wire is detached, because the router's write-back destroys every wire in the block that is not FIXED. The router then routes as on an unrouted design and skips every worker without a net to route. New cells take the pin access index and preferred access points of a placed cell with the same master, orientation and track offsets, so the router runs with ``-no_pin_access``. After routing, the held nets get their wires and guides back. The repair also applies the flow's cell restrictions, which the stage had left out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Step of the ECO session
+     - Wall time
+   * - load, parasitics read for both corners, slacks
+     - 4.2 min
+   * - hold repair (460 ``BUFx2_ASAP7_75t_R``), locked legalisation, wires destroyed, guides saved
+     - 2.2 min
+   * - global routing of the 916 nets without wires
+     - 0.2 min
+   * - 730 crossing nets found, 125,335 nets held
+     - 1.0 min
+   * - detailed routing (1,646 nets, no pin access step)
+     - 76.1 min
+   * - release, antennas, refill, database written
+     - 1.8 min
+   * - extraction and slacks after
+     - 4.4 min
+   * - whole session (peak resident memory 38.6 GB)
+     - 90.5 min
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 16 26 26
+
+   * - Pass
+     - Workers that routed
+     - Markers after
+     - Wall time (CPU)
+     - Memory
+   * - 0
+     - 2,000
+     - 3,137
+     - 30.1 min (115 min)
+     - 37.2 GB
+   * - 1
+     - 2,280
+     - 411
+     - 31.8 min (123 min)
+     - 37.7 GB
+   * - 2
+     - 177
+     - 210
+     - 3.7 min
+     - 37.7 GB
+   * - 3
+     - 102
+     - 15
+     - 1.8 min
+     - 37.7 GB
+   * - 4 to 20
+     - around the markers
+     - 11, then 4 from pass 6
+     - 8.2 min
+     - 37.7 GB
+
+A pass over the whole die has about 3,300 workers. From the ECO stage's report (``eco.txt``)::
+
+    before  setup SS      7.0 ps  FF    281.3 ps   hold SS     12.1 ps  FF     -8.1 ps
+    eco: 460 new cells, 0 moved or resized, 915 nets to reroute
+    eco: global routing done, 916 nets without wires                         6.6 min
+    eco: 730 more nets cross the new and moved cells on M1 or M2, rerouted too
+    eco: 125335 routed nets held as special wiring                           7.6 min
+    eco: 460 new or moved cells took the pin access of a placed twin
+    eco: detailed routing done, 4 router markers                            83.7 min
+    eco: 4 router markers, 0 nets with antenna violations
+    after   setup SS      1.3 ps  FF    281.2 ps   hold SS     24.5 ps  FF      8.1 ps
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Routed database
+     - After the ECO
+   * - setup SS, extracted
+     - +7.0 ps
+     - +1.3 ps
+   * - hold FF, extracted
+     - -8.1 ps
+     - +8.1 ps
+   * - hold SS, extracted
+     - +12.1 ps
+     - +24.5 ps
+   * - router markers
+     - 0
+     - 4
+   * - nets with antenna violations (``check_antennas``)
+     - 0
+     - 0
+   * - routed nets, nets without a wire
+     - 126,521, 0
+     - 126,981, 0
+
+The four markers lie at one spot of the scheduler on M2 (121.54, 22.28 um), end-of-line rules between ``u_sched/_06953_`` and ``u_sched/net12557``, and stayed from pass 6 to pass 20. The repaired database has 1,366,794 guides against 1,364,620 before, and the held nets got theirs back in their old order.
+
+The trials that led here, all on the same database at 4 threads:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Trial
+     - Outcome
+   * - held nets, the router's own pin access
+     - Pin access took 7 min 39 s, against 23 min 42 s in the earlier trial without held nets. Stopped by the memory guard in pass 0.
+   * - held nets, access from placed twins, repair without the cell restrictions
+     - 434 of the 435 new buffers had no placed twin, so the pin access step ran (7 min 10 s). Stopped by the memory guard in pass 0.
+   * - with the cell restrictions, the 915 changed nets only
+     - Pass 0 took 17.2 min (1,267 workers, 443 markers) and pass 1 19.8 min (1,554 workers, 102 markers). 45 markers stayed from pass 3 on, 31 of them M2 shorts. Stopped in pass 5.
+   * - the same, pass 0 only
+     - The write-back had destroyed all 126,065 held wires, and the written database had 916 routed nets.
+
+Not tested: ``make eco`` as a target, the final stage and a sign-off run on the repaired database, a DRC check of the whole die beyond the router's own markers, and more than 4 threads. The constraints are those of this commit, which name some reset cells that run 7's netlist does not have (STA-0363 warnings). The stage misses its aims on two counts: four router markers remain, and the reroute of the 730 crossing nets doubled the first two passes, so the stage took 93 minutes with its extraction at 4 threads. A narrower choice of crossing nets, for example only those over the new cells' pins, is the next step.
