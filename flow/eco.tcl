@@ -67,7 +67,10 @@ if {[info exists ::env(ECO_REPORT_ONLY)] && $::env(ECO_REPORT_ONLY) eq "1"} {
 }
 set worst_setup [expr {min($slow_setup, $fast_setup)}]
 set worst_hold [expr {min($slow_hold, $fast_hold)}]
-if {$worst_setup >= 0 && $worst_hold >= 0} {
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+  + [sta::max_fanout_violation_count]}]
+say "eco: $electrical slew, capacitance and fanout violations"
+if {$worst_setup >= 0 && $worst_hold >= 0 && $electrical == 0} {
   say "eco: no violation at either corner, database unchanged"
   file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(ECO_OUT)
   close $report
@@ -100,14 +103,17 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 
-# Repair at both corners with the flow's hold margin, setup first
+# Repair slew and load, then setup, then hold at both corners
+# Hold is repaired to 3 ps here, not to the flow's margin. Run 8's
+# extraction in this stage read FF hold within 0.02 ps of sign-off's, and
+# only the rerouted nets change after it.
 # The flow's cell restrictions hold only where a script sets them.
 set_dont_use $::env(DONT_USE_CELLS)
-set hold_margin [expr {[info exists ::env(HOLD_SLACK_MARGIN)] ? $::env(HOLD_SLACK_MARGIN) : 0}]
+repair_design -slew_margin 5 -cap_margin 5
 if {$worst_setup < 0} {
   repair_timing -setup -setup_margin 0
 }
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin 3
 progress "repair done"
 
 # Legalise only the new and resized cells: lock every unchanged one
@@ -403,6 +409,69 @@ detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
   -droute_end_iter $end_iteration -verbose 1 {*}$access_args
 set markers [detailed_route_num_drvs]
 progress "detailed routing done, $markers router markers"
+
+# Reroute the nets at the router's markers with their held neighbours
+# A marker between a new wire and a held one can stay to the last pass,
+# since the held wire cannot move (run 7: four end-of-line markers on M2 from
+# pass 6 on). Release the held nets named at each marker, hold every other
+# routed net, and route the marked nets again.
+proc marker_nets {report_file} {
+  set names {}
+  set file [open $report_file]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      foreach source [regexp -all -inline {\S+} $sources] {
+        if {[string match net:* $source]} {
+          lappend names [string range $source 4 end]
+        }
+      }
+    }
+  }
+  close $file
+  return [lsort -unique $names]
+}
+for {set round 1} {$markers > 0 && $round <= 2} {incr round} {
+  set marked [dict create]
+  foreach name [marker_nets $::env(REPORTS_DIR)/eco_route_drc.rpt] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      dict set marked $name $net
+    }
+  }
+  set still_held {}
+  foreach {net wire} $held {
+    if {![dict exists $marked [$net getName]]} {
+      lappend still_held $net $wire
+      continue
+    }
+    foreach swire [$net getSWires] {
+      odb::dbSWire_destroy $swire
+    }
+    $net clearSpecial
+    $wire attach $net
+    odb::dbWire_destroy $wire
+    dict unset kept_guides [$net getName]
+  }
+  set held $still_held
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    if {[dict exists $marked [$net getName]]} {
+      odb::dbWire_destroy [$net getWire]
+      $net clearGuides
+      continue
+    }
+    dict set kept_guides [$net getName] [save_guides $net]
+    lappend held $net [hold_net $net]
+  }
+  say "eco: marker round $round, [dict size $marked] nets rerouted"
+  global_route -allow_congestion
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
+    -droute_end_iter $end_iteration -verbose 1 {*}$access_args
+  set markers [detailed_route_num_drvs]
+  progress "marker round $round done, $markers router markers"
+}
 
 # Release the held nets and give back their guides
 set tech [ord::get_db_tech]
