@@ -248,6 +248,66 @@ foreach node $nodes {
 puts "clock tree: [llength $::clock_leaves] leaf drivers on [llength $::clock_branches] branch buffers for\
   [llength $free_sinks] free sinks and [llength $gates] gates"
 
-# Let the tree builder work on the ring clock only
-set ::env(CTS_ARGS) [list -clk_nets [[[$block findBTerm ring_clk] getNet] getName] -sink_clustering_enable \
+# Take out the wire buffers that placement's repair put on the ring clock
+# The first stood 74 um from the pin, so the port's driver saw the whole
+# wire to it (148 ps of slew at SS in run 9).
+set ring_net [[$block findBTerm ring_clk] getNet]
+while {1} {
+  set loads [lmap iterm [$ring_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] != 1} {
+    break
+  }
+  set buffer [[lindex $loads 0] getInst]
+  if {![string match BUF* [[$buffer getMaster] getName]]} {
+    break
+  }
+  set buffered [[$buffer findITerm Y] getNet]
+  odb::dbInst_destroy $buffer
+  foreach iterm [$buffered getITerms] {
+    $iterm disconnect
+    $iterm connect $ring_net
+  }
+  odb::dbNet_destroy $buffered
+}
+
+# Run a ring clock trunk from the pin to the centre of its sinks, with a
+# buffer at the pin and repeaters at most 60 um apart
+set ring_sinks [lmap iterm [$ring_net getITerms] {expr {[$iterm isInputSignal] ? [list $iterm {*}[pin_centre $iterm]] : [continue]}}]
+lassign [centre_of $ring_sinks] sink_x sink_y
+set pin_box [[$block findBTerm ring_clk] getBBox]
+set pin_x [expr {max($::core_left + 0.5, min($::core_left + $::core_width - 0.5, ([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu))}]
+set pin_y [expr {max($::core_bottom + 0.5, min($::core_bottom + $::core_height - 0.5, ([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu))}]
+set length [expr {abs($sink_x - $pin_x) + abs($sink_y - $pin_y)}]
+set stages [expr {max(1, int(ceil($length / 60.0)))}]
+lassign [clock_cell $trunk_master ring_clk_trunk_0 $pin_x $pin_y ""] ring_root ring_trunk
+set ring_input [$ring_root findITerm A]
+foreach iterm [lmap sink $ring_sinks {lindex $sink 0}] {
+  $iterm disconnect
+  $iterm connect $ring_trunk
+}
+$ring_input connect $ring_net
+for {set stage 1} {$stage <= $stages} {incr stage} {
+  set fraction [expr {double($stage) / $stages}]
+  set along [expr {$fraction * $length}]
+  set run_x [expr {abs($sink_x - $pin_x)}]
+  if {$along <= $run_x} {
+    set x [expr {$pin_x + ($sink_x > $pin_x ? 1 : -1) * $along}]
+    set y $pin_y
+  } else {
+    set x $sink_x
+    set y [expr {$pin_y + ($sink_y > $pin_y ? 1 : -1) * ($along - $run_x)}]
+  }
+  set loads [lmap iterm [$ring_trunk getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  lassign [clock_cell $trunk_master ring_clk_trunk_$stage $x $y ""] repeater output
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$repeater findITerm A] connect $ring_trunk
+  set ring_trunk $output
+}
+puts "clock tree: ring clock trunk of [expr {$stages + 1}] buffers over [format %.0f $length] um to [llength $ring_sinks] sinks"
+
+# Let the tree builder work on the ring clock's sinks only
+set ::env(CTS_ARGS) [list -clk_nets [$ring_trunk getName] -sink_clustering_enable \
   -repair_clock_nets -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}]
