@@ -250,7 +250,7 @@ puts "clock tree: [llength $::clock_leaves] leaf drivers on [llength $::clock_br
 
 # Take out the wire buffers that placement's repair put on the ring clock
 # The first stood 74 um from the pin, so the port's driver saw the whole
-# wire to it (148 ps of slew at SS in run 9).
+# wire to it (128.8 ps of slew at SS in run 9).
 set ring_net [[$block findBTerm ring_clk] getNet]
 while {1} {
   set loads [lmap iterm [$ring_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
