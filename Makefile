@@ -213,23 +213,30 @@ checks: $(OUT)/final.gds
 	if [ $$failed -ne 0 ]; then echo "checks: FAIL"; exit 1; fi; \
 	echo "checks: PASS"
 
-# Hand-off views from the routed database: GDS, abstract, one timing model per
-# corner (each written in a session of its own, from the SDC without its port
-# driving cells), netlist, parasitics and the constraints by mode
+# Hand-off views from the routed database: GDS, abstract, netlists, one timing
+# model and one parasitics file per corner, and the constraints by mode. Each
+# corner is written in a session of its own, from the SDC without its port
+# driving cells. The views are then read back into the tools that use them.
 VIEWS := $(BUILD)/views
 .PHONY: views
 views: $(OUT)/final.gds
 	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
 	cp $(OUT)/final.gds $(VIEWS)/pdaf_wsched.gds
-	DESIGN_ODB=$(OUT)/final.odb CORNER=SS SPEF=$(VIEWS)/extracted.spef VIEWS_DIR=$(VIEWS) ABSTRACT=1 \
-		$(OPENROAD) scripts/write_views.tcl
-	for corner in TT FF; do \
-		DESIGN_ODB=$(OUT)/final.odb CORNER=$$corner SPEF=$(VIEWS)/extracted.spef VIEWS_DIR=$(VIEWS) \
+	DESIGN_ODB=$(OUT)/final.odb VIEWS_DIR=$(VIEWS) $(OPENROAD) scripts/write_abstract.tcl
+	for corner in SS TT FF; do \
+		DESIGN_ODB=$(OUT)/final.odb CORNER=$$corner SPEF=$(VIEWS)/pdaf_wsched_slow.spef VIEWS_DIR=$(VIEWS) \
 			$(OPENROAD) scripts/write_views.tcl || exit 1; \
 	done
-	rm -f $(VIEWS)/extracted.spef $(VIEWS)/func_no_driving_cell.sdc
+	rm -f $(VIEWS)/func_no_driving_cell.sdc
 	cp constraints/func.sdc $(VIEWS)/pdaf_wsched_func.sdc
 	cp constraints/shift.sdc $(VIEWS)/pdaf_wsched_shift.sdc
+	$(MAKE) --no-print-directory check-views
+
+# Read the views back: LEF and netlists into OpenROAD, each timing model with
+# each mode's SDC into OpenSTA, the parasitics with the netlist, GDS into KLayout
+.PHONY: check-views
+check-views:
+	THREADS=$(NUM_CORES) scripts/check_views.sh $(VIEWS)
 
 .PHONY: signoff
 # Run the project checks even when the command fails, and fail if either does

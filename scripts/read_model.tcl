@@ -1,0 +1,74 @@
+# Timing model with the constraints of one mode
+
+foreach name {LIBERTY NETLIST SDC MODE CORNER WORK_DIR} {
+  if {![info exists ::env($name)]} {
+    puts "FAIL $name is not set"
+    exit 1
+  }
+}
+set work $::env(WORK_DIR)
+file mkdir $work
+
+# Take the port declarations from the head of the netlist
+set source [open $::env(NETLIST)]
+set declarations {}
+set ports {}
+while {[gets $source line] >= 0} {
+  if {[regexp {^\s*(input|output|inout)\s+(\[[0-9]+:[0-9]+\]\s+)?(\w+);} $line -> direction range port]} {
+    lappend declarations [string trim $line]
+    lappend ports $port
+  } elseif {[llength $ports] > 0 && [string trim $line] eq ""} {
+    break
+  }
+}
+close $source
+if {[llength $ports] == 0} {
+  puts "FAIL no port declarations at the head of $::env(NETLIST)"
+  exit 1
+}
+
+# Wrap one instance of the model in a top of the same ports
+set connections {}
+foreach port $ports {
+  lappend connections ".$port\($port\)"
+}
+set wrapper $work/model_top.v
+set target [open $wrapper w]
+puts $target "module pdaf_wsched_top ([join $ports {, }]);"
+foreach declaration $declarations {
+  puts $target " $declaration"
+}
+puts $target " pdaf_wsched u_macro ([join $connections {, }]);"
+puts $target "endmodule"
+close $target
+
+# Read the model, the wrapper and the mode's constraints as sign-off does
+# The buffer library of the corner gives the ports' driving cell.
+set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
+read_liberty $flow_home/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_RVT_$::env(CORNER)_nldm_220122.lib.gz
+read_liberty $::env(LIBERTY)
+read_verilog $wrapper
+link_design pdaf_wsched_top
+set ::SIGNOFF_MODE $::env(MODE)
+set ::env(SIGNOFF_MODE) $::env(MODE)
+
+# Skip path groups that name nothing in the model
+# The grant loop's registers exist only inside the block, and group_path stops
+# the whole read on an empty list.
+rename group_path block_group_path
+proc group_path {args} {
+  set from [lindex $args [expr {[lsearch -exact $args -from] + 1}]]
+  if {[lsearch -exact $args -from] >= 0 && [llength $from] == 0} {
+    puts "model: path group [lindex $args [expr {[lsearch -exact $args -name] + 1}]] names no object of the model, skipped"
+    return
+  }
+  block_group_path {*}$args
+}
+
+source $::env(SDC)
+set_operating_conditions -analysis_type on_chip_variation
+
+# Report the ports and the worst slacks
+set setup [sta::format_time [sta::worst_slack_cmd max] 1]
+set hold [sta::format_time [sta::worst_slack_cmd min] 1]
+puts "model: $::env(MODE) $::env(CORNER), [llength [get_ports *]] ports, [llength [get_lib_pins -of_objects [get_lib_cells */pdaf_wsched]]] model pins, worst setup $setup ps, worst hold $hold ps"
