@@ -238,6 +238,12 @@ views: $(OUT)/final.gds
 check-views:
 	THREADS=$(NUM_CORES) scripts/check_views.sh $(VIEWS)
 
+# Port paths of each timing model against the block's own, on the final
+# database with the views' parasitics, and the clock arrival at the port registers
+.PHONY: compare-model
+compare-model:
+	THREADS=$(NUM_CORES) VIEWS_DIR=$(VIEWS) scripts/compare_timing_model.sh $(OUT)/final.odb
+
 .PHONY: signoff
 # Run the project checks even when the command fails, and fail if either does
 SIGNOFF_ARGS ?= -j $(NUM_CORES)

@@ -51,6 +51,7 @@ read_verilog $wrapper
 link_design pdaf_wsched_top
 set ::SIGNOFF_MODE $::env(MODE)
 set ::env(SIGNOFF_MODE) $::env(MODE)
+set ::clock_tree_built 1
 
 # Skip path groups that name nothing in the model
 # The grant loop's registers exist only inside the block, and group_path stops
@@ -66,9 +67,12 @@ proc group_path {args} {
 }
 
 source $::env(SDC)
+
+# Propagate the clocks, so that the model's clock tree path counts
+# With an ideal clock, OpenSTA takes the model's inner registers as clocked at
+# the edge itself and moves every arc back by the block's insertion delay.
+set_propagated_clock [all_clocks]
 set_operating_conditions -analysis_type on_chip_variation
 
-# Report the ports and the worst slacks
-set setup [sta::format_time [sta::worst_slack_cmd max] 1]
-set hold [sta::format_time [sta::worst_slack_cmd min] 1]
-puts "model: $::env(MODE) $::env(CORNER), [llength [get_ports *]] ports, [llength [get_lib_pins -of_objects [get_lib_cells */pdaf_wsched]]] model pins, worst setup $setup ps, worst hold $hold ps"
+# Report the ports
+puts "model: $::env(MODE) $::env(CORNER), [llength [get_ports *]] ports, [llength [get_lib_pins -of_objects [get_lib_cells */pdaf_wsched]]] model pins"
