@@ -3,7 +3,7 @@ Integration notes
 
 ``pdaf_wsched`` is delivered as one hard macro for ASAP7, placed once in the camera processor between the image front end and the subject-detection engine. This page gives what you need to place it, connect its supplies and signals, time it at the chip level and test it. Port functions and formats are in the interface page, and the reset and clock behaviour behind them in the specification.
 
-Every figure below names the run that produced it. They come from run 8, whose routed database is the latest one (see the run 8 record), and they will be refreshed from the closing run. Run 8 is not signed off: sign-off's verdict was FAIL, with DRC, hold at FF, clock and slew items open (see ``signoff/pending``). Run 9 replaces run 8's clock tree, so every clock figure on this page is run 8's and will change.
+Every figure below names the run that produced it. They come from run 8, whose routed database is the latest one (see the run 8 record), and they will be refreshed from the closing run. Run 8 is not signed off. Sign-off's verdict was FAIL, with DRC, hold at FF, clock and slew items open, and ``signoff/pending`` lists them. Run 9 replaces run 8's clock tree, so every clock figure on this page is run 8's and will change.
 
 Views
 -----
@@ -19,7 +19,7 @@ Views
    * - ``pdaf_wsched.gds``
      - Layout. The cell ``fakeram_256x64`` is empty, because the kit's SRAM has a LEF and a Liberty view but no layout. Your stream-out must merge the layout of the SRAM that replaces it.
    * - ``pdaf_wsched.lef``
-     - Abstract: outline, signal pins on M4 and M5, supply pins on M8 and M9, and an obstruction over the whole outline on M1 to M7 and on the implant layers.
+     - Abstract with the outline, signal pins on M4 and M5, supply pins on M8 and M9, and an obstruction over the whole outline on M1 to M7 and on the implant layers.
    * - ``pdaf_wsched_slow.lib``, ``pdaf_wsched_typical.lib``, ``pdaf_wsched_fast.lib``
      - Timing models at the SS (0.63 V, 100 C), TT and FF corners of the kit's libraries, in the functional mode. ``VDD`` and ``VSS`` are pg_pins.
    * - ``pdaf_wsched.v``
@@ -52,7 +52,7 @@ Placement
 
 The macro is a strip four times as long as it is tall. Place it in R0, with its long edges east-west, the image front end to the north and the subject-detection engine to the south. The outline is 451.008 x 114.750 um, fixed at RTL freeze. The block keeps its own cells 1.08 um inside the outline, so the outline can abut its neighbours.
 
-Signal pins are 0.024 um wide and reach 0.24 um into the outline, one track pitch (1.152 um) apart. They lie on M5 at the north and south edges and on M4 at the east and west edges. The positions below are the pins' lower coordinates along their edge, read back from run 8's abstract:
+Signal pins are 0.024 um wide, reach 0.24 um into the outline and stand 1.152 um apart. They lie on M5 at the north and south edges and on M4 at the east and west edges. The positions below are the pins' lower coordinates along their edge, read back from run 8's abstract:
 
 .. list-table::
    :header-rows: 1
@@ -133,7 +133,7 @@ The block has one supply pair, ``VDD`` and ``VSS``, at the kit's 0.7 V. Its pins
 
 Connect every M9 strap of both nets. The block's drop figures take each M9 pin shape as an ideal source along its whole length, so the chip grid should meet the straps along their length, for example with M9 straps of its own on the same 16.2 um pitch over the macro, and not at one end only. The M8 straps connect to M9 inside the block and need no chip connection of their own.
 
-Sign-off's power check ran the bench's workload on run 8's final netlist at TT (26.2 us, ``clk`` at 1.176 ns and ``ring_clk`` at 5 ns) and gave 68.5 mW: 40.8 mW internal, 10.4 mW switching, 1.35 mW leakage, of which 35.8 mW is in the eight SRAMs. The SRAM figure rests on the kit's abstract model and is an estimate.
+Sign-off's power check ran the bench's workload on run 8's final netlist at TT (26.2 us, ``clk`` at 1.176 ns and ``ring_clk`` at 5 ns) and gave 68.5 mW. Of this, 35.8 mW is in the eight SRAMs, 13.1 mW in the clock tree, 13.2 mW in the registers and 6.5 mW in the logic, and 1.35 mW of the total is leakage. The SRAM figure rests on the kit's abstract model and is an estimate.
 
 The static drop was computed with each SRAM taken at 2 mW, with the supply held ideal at the block's M9 pins. Run 8 gave:
 
