@@ -67,9 +67,10 @@ if {[info exists ::env(ECO_REPORT_ONLY)] && $::env(ECO_REPORT_ONLY) eq "1"} {
 }
 set worst_setup [expr {min($slow_setup, $fast_setup)}]
 set worst_hold [expr {min($slow_hold, $fast_hold)}]
-set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
-  + [sta::max_fanout_violation_count]}]
-say "eco: $electrical slew, capacitance and fanout violations"
+# The fanout count is left out: with no fanout limit in the libraries or the
+# constraints, sta::max_fanout_violation_count crashed (run 9).
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+say "eco: $electrical slew and capacitance violations"
 if {$worst_setup >= 0 && $worst_hold >= 0 && $electrical == 0} {
   say "eco: no violation at either corner, database unchanged"
   file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(ECO_OUT)
