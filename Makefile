@@ -190,9 +190,19 @@ check-cases:
 unit:
 	for bench in tests/unit/*/run.sh; do bash $$bench || exit 1; done
 
-.PHONY: ci
+# The sign-off checks run beside the flow, since synthesis and global
+# placement use few threads. Make's own -j would also run the flow's stage
+# targets side by side, so the checks go to the background instead.
+.PHONY: ci ci-checks ci-flow
 ci: check-cases
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
+	@status=0; \
+	{ $(MAKE) --no-print-directory ci-checks 2>&1 | sed -u 's/^/ci-checks: /'; } & checks=$$!; \
+	$(MAKE) --no-print-directory ci-flow || status=1; \
+	wait $$checks || status=1; \
+	exit $$status
+ci-checks:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(BUILD)/signoff/ci
+ci-flow:
 	$(MAKE) --no-print-directory gplace
 	signoff run $(SIGNOFF_CONFIG) --early $(OUT)/gplaced.odb --out $(BUILD)/signoff/early
 	FLOORPLAN_ODB=$(OUT)/floorplan.odb PLACED_ODB=$(OUT)/gplaced.odb FLOW_CONFIG=flow/config.mk \
