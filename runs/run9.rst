@@ -104,4 +104,63 @@ The second attempt, at 15 ps and 10 threads, took 3,243 s (peak 4.9 GB). Global 
      - 136,323
      - 131,062
 
-``build/pdaf_wsched/grt.odb`` of this run is the start of its detailed routing, which has not been run. The ring clock's tree, the slew step's rounds and the ECO stage are open before run 9 can close (see ``signoff/pending``).
+Detailed routing
+----------------
+
+``make NUM_CORES=12 route`` took 2 h 34 min, of which 10.9 minutes went to pin access and 2 h 20 min to the router's passes, with a peak of 46.1 GB. The router left no violation after seven passes, one fewer than in run 8. The wire came to 901,481 um with 1,439,023 vias.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Pass
+     - Run 8 violations
+     - Run 9 violations
+     - Run 9 wall time
+     - Run 9 memory
+   * - 0
+     - 41,996
+     - 41,154
+     - 38.6 min
+     - 43.3 GB
+   * - 1
+     - 5,714
+     - 5,365
+     - 48.4 min
+     - 45.0 GB
+   * - 2
+     - 4,223
+     - 3,928
+     - 29.8 min
+     - 45.0 GB
+   * - 3
+     - 119
+     - 93
+     - 15.9 min
+     - 45.0 GB
+   * - 4 to 6
+     - 16, 1, 1, 0 (four passes)
+     - 7, 7, 0
+     - 7.3 min
+     - 45.0 GB
+
+The three passes over the whole die still take 1 h 57 min, so the count of violations after the first pass, which both runs share, sets the routing time.
+
+ECO stage
+---------
+
+The ECO stage ran with the incremental repair and reroute (``flow/eco.tcl``, see run 7's record), as ``make NUM_CORES=12 eco`` on the routed database. Run 9's clock-tree and global-route inputs are those of commit 326a617. The ECO and final stages ran with ``flow/eco.tcl`` of commit 59c2235 and ``flow/final.tcl`` of commit cea51f1 in that tree. The first attempt stopped after 6 minutes with a segmentation fault in ``sta::CheckFanouts::check``, called by ``sta::max_fanout_violation_count`` on a design with no fanout limit. The stage now counts only slew and capacitance violations. The second attempt took 19 min 12 s with a peak of 14.5 GB. From its report (``eco.txt``)::
+
+    before  setup SS     26.5 ps  FF    255.9 ps   hold SS     16.6 ps  FF     -4.4 ps
+    eco: 19 slew and capacitance violations
+    eco: 7 new cells, 0 moved or resized, 14 nets to reroute
+    eco: 11 more nets cross the new and moved cells on M1 or M2, rerouted too
+    eco: 125511 routed nets held as special wiring                           8.0 min
+    eco: detailed routing done, 0 router markers                            11.4 min
+    eco: 0 router markers, 0 nets with antenna violations
+    after   setup SS     26.5 ps  FF    255.9 ps   hold SS     16.6 ps  FF      3.2 ps
+
+Repair inserted one buffer for two slew violations and six hold buffers for the five endpoints under 3 ps at FF. The detailed router ran for 3.0 minutes at a peak of 13.6 GB and left no marker, against 76 minutes and four markers in run 7's trial with 460 buffers. The report does not count the slew and capacitance violations after the repair. Repair skips clock nets, so the remaining ones are on clock nets, and sign-off's electrical check below judges them.
+
+Hold at FF moved from +9.3 ps on global routes to -4.4 ps on extracted parasitics, a shift of 13.7 ps against 11.4 ps in run 8, and setup at SS from +0.3 ps to +26.5 ps.
+
