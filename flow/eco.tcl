@@ -111,6 +111,79 @@ remove_fillers
 # The flow's cell restrictions hold only where a script sets them.
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design -slew_margin 5 -cap_margin 5
+
+# Split the signal nets whose loads still see a slow edge when extracted
+# repair_design judges slew on its own wire estimate. On run 9 it found 2
+# slew violations, while the extraction had 18 more on one 64-load scan
+# enable net of clock gate copies (348 ps against 320 ps). Each group of up
+# to eight loads gets a buffer at its centre.
+proc load_groups {loads} {
+  if {[llength $loads] <= 8} {
+    return [list $loads]
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [load_groups [lrange $sorted 0 [expr {$half - 1}]]] [load_groups [lrange $sorted $half end]]]
+}
+set slew_report $::env(RESULTS_DIR)/eco_slew.rpt
+report_check_types -max_slew -violators > $slew_report
+set slow_nets [dict create]
+set report_file [open $slew_report]
+foreach line [split [read $report_file] "\n"] {
+  if {![regexp {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+[-0-9.e]+\s+\(VIOLATED\)} $line -> pin_name]} {
+    continue
+  }
+  set name [string map {[ \\[ ] \\]} $pin_name]
+  set slash [string last / $name]
+  set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL"} {
+    continue
+  }
+  set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getMTerm] getSigType] eq "CLOCK"
+      || [[$iterm getNet] getSigType] eq "CLOCK"} {
+    continue
+  }
+  dict set slow_nets [[$iterm getNet] getName] [$iterm getNet]
+}
+close $report_file
+set split_buffers 0
+dict for {net_name net} $slow_nets {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set box [$iterm getBBox]
+      lappend loads [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" \
+        [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  if {[llength $loads] < 2} {
+    continue
+  }
+  foreach group [load_groups $loads] {
+    if {[llength $group] < 2} {
+      continue
+    }
+    set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group] / 1000.0}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group] / 1000.0}]
+    set pins {}
+    foreach load $group {
+      set pin [sta::find_pin [lindex $load 0]]
+      if {$pin eq "NULL"} {
+        utl::error FLW 961 "no timing pin for [lindex $load 0]"
+      }
+      lappend pins $pin
+    }
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $pins \
+      -location [list $x $y] -buffer_name eco_slew_buffer -net_name eco_slew_net
+    incr split_buffers
+  }
+}
+say "eco: [dict size $slow_nets] signal nets over the slew limit when extracted, split by $split_buffers buffers"
 if {$worst_setup < 0} {
   repair_timing -setup -setup_margin 0
 }
