@@ -69,7 +69,29 @@ proc step_size {inst sizes direction} {
     return 0
   }
   $inst swapMaster [[ord::get_db] findMaster [lindex $sizes $next]]
+  lappend ::resized $inst
   return 1
+}
+
+# Estimate again only the nets of the resized cells, and update the timing
+# from them. A full estimate costs a full timing update, which took 97 s a
+# round against 52 s on run 9's tree, with the same arrivals and slews.
+set ::resized {}
+proc update_timing {} {
+  set nets [dict create]
+  foreach inst $::resized {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] 1
+      }
+    }
+  }
+  foreach name [dict keys $nets] {
+    est::estimate_parasitic_net [sta::find_net $name]
+  }
+  set ::resized {}
+  sta::find_timing_cmd 0
 }
 
 # Size a set of cells until each error is within the tolerance. A cell
@@ -79,8 +101,7 @@ proc balance {label cells sizes error_of {rounds 5}} {
   set previous [dict create]
   set settled [dict create]
   for {set round 1} {$round <= $rounds} {incr round} {
-    estimate_parasitics -placement
-    sta::find_timing_cmd 0
+    update_timing
     set errors [{*}$error_of $cells]
     set changed 0
     set worst 0.0
@@ -95,6 +116,7 @@ proc balance {label cells sizes error_of {rounds 5}} {
         if {$last_error * $error < 0} {
           if {abs($last_error) < abs($error)} {
             $cell swapMaster [[ord::get_db] findMaster $last_master]
+            lappend ::resized $cell
             incr changed
           }
           dict set settled $name 1
@@ -142,6 +164,7 @@ proc slew_errors {cells} {
 # Size the leaf drivers to the common delay, then balance the region
 # buffers, the branch buffers and the leaf drivers from the top down, twice,
 # and size up any driver whose loads still see a slow edge
+estimate_parasitics -placement
 set leaves [lmap entry $::clock_leaves {lindex $entry 0}]
 set free_leaves [lmap entry $::clock_leaves {expr {[lindex $entry 1] eq "free" ? [lindex $entry 0] : [continue]}}]
 set gated_leaves [lmap entry $::clock_leaves {expr {[lindex $entry 1] eq "gated" ? [lindex $entry 0] : [continue]}}]
