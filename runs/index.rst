@@ -89,11 +89,11 @@ One row per run of the flow that decided something. From run 5 on, the slack at 
      - 123,654 after synthesis; 136,323 instances at global routing
      - ``run8.rst``
    * - 9
-     - clock tree balanced by construction (44.3 ps of skew at SS on estimates), on run 8's placement; global routing (a first attempt with a 20 ps hold margin stopped)
-     - -10.4 after the tree (test-enable pins of the gate copies only; worst data path +0.9); +0.3 at global routing
-     - 0 at global routing
-     - +10.0 after the tree (2,573 hold buffers); +9.3 at global routing (2,389 hold buffers)
+     - clock tree balanced by construction (44.3 ps of skew at SS on estimates), on run 8's placement; global routing (a first attempt with a 20 ps hold margin stopped); detailed routing (no violation after seven passes); incremental ECO (7 buffers, 25 nets rerouted); final database and GDS; whole sign-off run and ``make signoff`` (FAIL: 22 checks passed; routing fails on 3 corner-spacing markers beside the ECO's reroutes; electrical open on 18 scan enable pins; DRC, slack and clocks pass under stale pending rows)
+     - -10.4 after the tree (test-enable pins of the gate copies only; worst data path +0.9); +0.3 at global routing; +26.5 on extracted parasitics
+     - 0 at global routing; 0 on extracted parasitics
+     - +9.3 at global routing (2,389 hold buffers); -4.4 extracted before the ECO, +3.2 after it and in sign-off
      - 0
-     -
-     - 131,062 instances at global routing
+     - 0 router markers after seven passes; sign-off DRC 0 under the judged rules; routing check Corner_Spacing 3
+     - 131,062 instances at global routing; 124,896 cells in the final database
      - ``run9.rst``

@@ -164,3 +164,95 @@ Repair inserted one buffer for two slew violations and six hold buffers for the 
 
 Hold at FF moved from +9.3 ps on global routes to -4.4 ps on extracted parasitics, a shift of 13.7 ps against 11.4 ps in run 8, and setup at SS from +0.3 ps to +26.5 ps.
 
+
+Final stage
+-----------
+
+``make NUM_CORES=12 final`` took 14 min 22 s (peak 5.4 GB). It filled the M6 pads of all 132 via stacks of the bank grid (``final: filled 132 M6 pads of the grid's via stacks``). The cell report of the final database (``6_report.log``)::
+
+    Macro                                     8    5617.92
+    Fill cell                            185818   24497.49
+    Tap cell                               6165     179.77
+    Buffer                                  705     123.89
+    Clock buffer                             77      12.29
+    Timing Repair Buffer                  10617     896.38
+    Inverter                              10153     459.58
+    Sequential cell                       19283    7028.49
+    Multi-Input combinational cell        83135    9724.92
+    Total                                316887   48870.71
+
+.. image:: img/run9_final.png
+   :width: 100%
+
+The picture is run 9's final database, drawn by ``scripts/save_layout_image.tcl`` with M4 and M5 shown, and reduced to 1,600 pixels across and 128 colours with ImageMagick. The eight banks alternate between the north and south edges, and the colour is the viewer's heat-map overlay.
+
+Sign-off run
+------------
+
+``make NUM_CORES=8 signoff SIGNOFF_ARGS="-j 10 --record"`` started at 16:12 on the final database and GDS, with ``signoff/`` as on the main branch (run 8's pending rows). The clone lies outside the project's workspace, so ``lock`` was N/A. The verdict::
+
+    SIGNOFF FAIL pdaf_wsched (not signed off): 22 passed; failed: routing, drc, slack, clocks; open: electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+DRC, slack and clocks failed only on their own stale rows in ``signoff/pending``: every item under them passed. The M6.AUX.3 markers are gone (0 markers under the judged rules on 111 of 552 windows). The open and failed items::
+
+    routing     rules/Corner_Spacing/M2: 2, net47 and u_sched/net16064 at 178.411 1.989 um, u_sched/net16064 and u_sched/net16906 at 172.310 1.521 um
+                rules/Corner_Spacing/M4: 1, net16420 and u_xbar/net12631 at 160.243 43.044 um
+    electrical  slew/func/SS: 18 pins over; worst u_corr[3]/u_clock_gate/u_icg_leaf_0/SE 0.3477 ns (at most 0.32)
+                (TT 13 pins, FF 19 pins, shift mode alike); capacitance and port buffers pass
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Sign-off figure
+     - Run 8
+     - Run 9
+   * - Setup at SS
+     - +15.5 ps
+     - +26.5 ps (``u_track/u_filter`` multiplier)
+   * - Hold at FF
+     - -0.58 ps (1 endpoint)
+     - +3.2 ps (``u_xbar/write_data[41]`` to ``u_bank[4]``)
+   * - Clock pin slew at TT (limit 60 ps)
+     - 123.7 ps, 114 pins over
+     - 58.8 ps at ``u_corr[0]/input_data[17]``, none over
+   * - Port registers from the mean arrival at SS (limit 58.8 ps)
+     - 89.4 ps, 3 of 322 over
+     - 20.6 ps, none over
+   * - Mean clock arrival, ``clk`` at SS / TT / FF
+     - 373.9 / 282.6 / 231.5 ps
+     - 336.5 / 254.1 / 207.6 ps
+   * - Mean clock arrival, ``ring_clk`` at SS / TT / FF
+     - 315.2 / 236.9 / 194.3 ps
+     - 316.8 / 238.9 / 195.9 ps
+   * - DRC markers under judged rules
+     - 20 (M6.AUX.3)
+     - 0
+   * - Power on the workload at TT
+     - 68.5 mW
+     - 63.8 mW (35.7 mW in the SRAMs, 8.4 mW in the clock tree)
+   * - Static drop, VDD
+     - 1.24%
+     - 1.25%
+   * - Wire
+     - 916,544 um
+     - 901,484 um
+
+The bench's throughput cases passed on the final netlist from every start (seeds 1 to 3 and all ones) with ``FIGURE window_cycles 2052``, ``2024`` and ``2012`` for cases a, b and c at 6 correlators, as on the synthesized netlist.
+
+Two new faults came from the ECO stage. The 18 slow scan enable pins belong to clock gate copies of ``u_corr[3]`` and ``u_corr[0]``, which share one net of 64 loads over 46 x 39 um behind ``wire19656`` (``BUFx16f``), a buffer of placement's repair. The clock-tree stage gave each copy the scan enable of its original gate, and the later repairs, which judge slew on estimates with a 20% margin, left the net. In the ECO session ``repair_design`` worked on wire load models (EST-0027), because the session holds extracted parasitics and no estimate, and found 2 violations where the extraction had 19. The stage now reads the violations from the timer on the extracted parasitics and splits each such signal net into groups of up to eight loads, each behind a ``BUFx4`` at the group's centre.
+
+The two corner-spacing markers on M2 lie beside ``hold22067`` and ``hold22068``, the hold buffers that the ECO stage placed at (179.0, 1.9) and (179.4, 2.2) um, on nets that it rerouted. During the ECO's detailed routing every other net was held as special wiring. The router reported no marker, so it did not check corner spacing between the new wires and the held ones. The M4 marker, between a clock leaf net and a 41-pin crossbar net, has not been traced to its cause. The fix is open: a check of the rerouted region against its regular neighbours, or rerouting the held neighbours of each changed net, has not been written.
+
+Run 10 begun
+------------
+
+Run 10 starts from the same placement with the ring clock trunk (see the floorplan guide, section Clock tree), which takes out placement's wire buffers on ``ring_clk`` and runs nine ``BUFx12f`` from a buffer at the pin to the centre of the ring's 391 sinks. Its clock-tree stage took 61 minutes at 4 threads beside run 9's detailed routing, and the balance of the core tree ended at the same figures as run 9's. The project's clock check on its tree database, on the platform's estimate at SS::
+
+    ok   clk func SS: 22102 tree pins, worst slew 79.9 ps at u_corr[0]/g_entry[8].u_entry_gate/u_icg_leaf_2/CLK, limit 85 ps
+    FAIL ring_clk func SS: 575 tree pins, worst slew 147.8 ps at clkbuf_leaf_38_ring_clk_trunk_8_out/A, limit 85 ps, 2 over: {clkbuf_leaf_39_ring_clk_trunk_8_out/A 127.8} {clkbuf_leaf_38_ring_clk_trunk_8_out/A 147.8}
+    ok   ring_clk SS: insertion 485.9 / 495.6 / 553.2 ps (min / mean / max) over 391 flops, skew 67.3 ps, limit 250.0 ps
+
+The wire buffer's 128.8 ps is gone. The two leaf buffers of the tree builder's tree below the trunk keep their slews on this estimate. Run 8's extraction showed no pin of that tree over the limit but ``wire16758/A``, so they are left to the extracted check. The trunk adds about 70 ps to the ring clock's mean insertion, which the ring's 2.0 ns port budgets and the crossings' 1.0 ns bounds absorb. Global routing took 81 minutes at 4 threads, left no overflow (22.63% of the resources used) and inserted 2,374 hold buffers at the 15 ps margin. Detailed routing of run 10 started after run 9's sign-off run, at 12 threads.
+
+The balance step of the clock-tree stage now estimates again only the nets of the cells that a round resized and updates the timing incrementally. On run 9's tree, 352 swaps gave arrivals and slews equal to those of a full estimate and timing update within 0.001 ps, at 52 s a round against 97 s. Run on run 9's placement in a session of its own, the balance took 1,265 s against about 45 minutes, and ended at the same skew (44.3 ps at SS, 37.8 ps at FF) and worst slew (83.0 ps). Run 10's tree was built before this change.
