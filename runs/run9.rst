@@ -242,7 +242,7 @@ The bench's throughput cases passed on the final netlist from every start (seeds
 
 Two new faults came from the ECO stage. The 18 slow scan enable pins belong to clock gate copies of ``u_corr[3]`` and ``u_corr[0]``, which share one net of 64 loads over 46 x 39 um behind ``wire19656`` (``BUFx16f``), a buffer of placement's repair. The clock-tree stage gave each copy the scan enable of its original gate, and the later repairs, which judge slew on estimates with a 20% margin, left the net. In the ECO session ``repair_design`` worked on wire load models (EST-0027), because the session holds extracted parasitics and no estimate, and found 2 violations where the extraction had 19. The stage now reads the violations from the timer on the extracted parasitics and splits each such signal net into groups of up to eight loads, each behind a ``BUFx4`` at the group's centre.
 
-The two corner-spacing markers on M2 lie beside ``hold22067`` and ``hold22068``, the hold buffers that the ECO stage placed at (179.0, 1.9) and (179.4, 2.2) um, on nets that it rerouted. During the ECO's detailed routing every other net was held as special wiring. The router reported no marker, so it did not check corner spacing between the new wires and the held ones. The M4 marker, between a clock leaf net and a 41-pin crossbar net, has not been traced to its cause. The fix is open: a check of the rerouted region against its regular neighbours, or rerouting the held neighbours of each changed net, has not been written.
+The two corner-spacing markers on M2 lie beside ``hold22067`` and ``hold22068``, the hold buffers that the ECO stage placed at (179.0, 1.9) and (179.4, 2.2) um, on nets that it rerouted. During the ECO's detailed routing every other net was held as special wiring. The router reported no marker, so it did not check corner spacing between the new wires and the held ones. The M4 marker lies between the clock leaf net ``net16420`` and the 41-pin crossbar net ``u_xbar/net12631``. A comparison of the wires in the routed and the ECO databases shows that in each of the three pairs one net was rerouted by the stage (``u_sched/net16064`` and ``net16420``, which crossed new cells on M1 or M2) and the other was held (``net47``, ``u_sched/net16906`` and ``u_xbar/net12631``). The stage also reroutes clock leaf nets that cross a new cell low, as ``net16420`` shows, which changes their delay slightly after the tree was balanced. The fix is open: a check of the rerouted region against its regular neighbours, or rerouting the held neighbours of each changed net, has not been written.
 
 Run 10 begun
 ------------
