@@ -256,3 +256,74 @@ Run 10 starts from the same placement with the ring clock trunk (see the floorpl
 The wire buffer's 128.8 ps is gone. The two leaf buffers of the tree builder's tree below the trunk keep their slews on this estimate. Run 8's extraction showed no pin of that tree over the limit but ``wire16758/A``, so they are left to the extracted check. The trunk adds about 70 ps to the ring clock's mean insertion, which the ring's 2.0 ns port budgets and the crossings' 1.0 ns bounds absorb. Global routing took 81 minutes at 4 threads, left no overflow (22.63% of the resources used) and inserted 2,374 hold buffers at the 15 ps margin. Detailed routing of run 10 started after run 9's sign-off run, at 12 threads.
 
 The balance step of the clock-tree stage now estimates again only the nets of the cells that a round resized and updates the timing incrementally. On run 9's tree, 352 swaps gave arrivals and slews equal to those of a full estimate and timing update within 0.001 ps, at 52 s a round against 97 s. Run on run 9's placement in a session of its own, the balance took 1,265 s against about 45 minutes, and ended at the same skew (44.3 ps at SS, 37.8 ps at FF) and worst slew (83.0 ps). Run 10's tree was built before this change.
+
+Project checks
+--------------
+
+``make signoff`` ran the project's checks after the sign-off command, and the whole target took 1 h 44 min. They failed on the clock tree and on the scan shift simulation::
+
+    ok   check_floorplan: all passed
+    ok   starting utilization 46.94%, target 47%; final utilization 47.87%, 0.94 points above the start
+    ok   final.odb: 124896 cells, SLVT 20300 (16.3%), LVT 31232 (25.0%), RVT 73364 (58.7%), SLVT limit 32%
+    ok   grant_loop setup slack at SS: 330.4 ps over 165 endpoints   (FF 716.2 ps)
+    ok   grant_loop hold slack at SS: 39.0 ps over 165 endpoints     (FF 14.3 ps)
+    ok   rst_n to ph_ready at SS: 534.0 ps, limit 1000 ps            (ring_rst_n to ring_out_valid 516.3 ps)
+    FAIL clk SS: insertion 327.3 / 363.3 / 388.9 ps (min / mean / max) over 18892 flops, skew 61.6 ps, limit 58.8 ps
+    FAIL ring_clk func SS: 565 tree pins, worst slew 94.5 ps at wire16758/A, limit 85 ps, 1 over
+    ok   clk TT: insertion 246.5 / 273.6 / 297.8 ps, skew 51.3 ps;  clk FF: insertion 200.7 / 222.9 / 247.8 ps, skew 47.1 ps
+    ok   clk func SS / TT / FF: worst slew 78.2 / 74.5 / 76.7 ps at u_corr[5]/g_entry[8].u_entry_gate/u_icg_leaf_6/CLK
+    ok   XCHECK PASS; LATENCY PASS (5 cycles, limit 6)
+    FAIL check_scan_shift: verilator exited with 1: Cannot find file containing module: 'ICGx2_ASAP7_75t_L'
+
+On extracted parasitics the core tree's skew at SS is 61.6 ps, 2.8 ps over the project's limit, against the balance step's 44.3 ps on the estimate (50.1 ps by this check's measure). At TT and FF it passes. The balance leaves leaf drivers at the ends of their size ladders with up to 45 ps of error, and these set the spread. The ring clock fails only at ``wire16758/A``, which run 10's trunk removes. The scan shift check had a model only for ``ICGx1``, while the balance step sizes the gate copies from ``ICGx2`` to ``ICGx8DC``. The check now writes the gate model for every clock gate cell in the netlist.
+
+Run 9b: the ECO stage with the net split
+----------------------------------------
+
+The ECO stage with the slew split (commit 4dbd91f's ``flow/eco.tcl``) and the final stage ran again on run 9's routed database in a second clone, at 8 threads: 25 min 46 s and 13 min 6 s. The split found one signal net over the limit and put its 64 loads behind eight ``BUFx4``. With the six hold buffers and the slew buffer, 15 new cells and 52 rerouted nets, the router again left no marker, and the slacks on extracted parasitics were those of run 9 (setup +26.5 ps at SS, hold +3.2 ps at FF). ``signoff run signoff/pdaf_wsched.toml --only electrical,slack -j 6`` on it::
+
+    PASS  electrical   13 of 13 items passed, 1005 s
+    PASS  slack        39 of 39 items passed, 1008 s
+
+The worst data-pin slew at SS is now 295.4 ps (``u_corr[1]/input_data[6]`` SI). No whole sign-off run has been made on run 9b, and its routing was not checked, so its reroutes may carry corner-spacing markers like run 9's.
+
+Stage times
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Stage
+     - Wall time
+     - Threads and notes
+   * - synthesis
+     - 13.4 min
+     - run 8's, same inputs; the flow's steps only
+   * - floorplan
+     - 5.5 min
+     - run 8's; the flow's steps only
+   * - global placement, repair and detailed placement
+     - 34.2 min
+     - run 8's
+   * - clock tree
+     - 57.3 min
+     - 4, beside run 8's routing; 45 min of it in the balance step, which now takes about 21 min
+   * - global routing and repair
+     - 54.1 min
+     - 10
+   * - detailed routing
+     - 2 h 34 min
+     - 12
+   * - ECO
+     - 19.2 min
+     - 12
+   * - final
+     - 14.4 min
+     - 12
+   * - ``make signoff`` (sign-off run and project checks)
+     - 1 h 44 min
+     - sign-off at ``-j 10``, beside other runs
+   * - total
+     - about 7 h 36 min
+     - against the five hours that the flow aims at

@@ -6,7 +6,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 odb=${1:-${DESIGN_ODB:-$root/build/pdaf_wsched/final.odb}}
 out=${SCAN_DIR:-$root/build/scan}
 lib_dir=/opt/orfs/flow/platforms/asap7/lib/NLDM
-models="$root/tb/models/ICGx1_ASAP7_75t_L.sv $root/tb/models/fakeram_256x64.sv"
+models="$root/tb/models/fakeram_256x64.sv"
 start=$SECONDS
 
 fail() {
@@ -60,6 +60,13 @@ for vt in LVT RVT SLVT; do
   done
 done
 run_step "yosys" 600 "$out/cells.log" yosys -q -p "$reads opt_clean -purge; write_verilog -noattr $out/cells.v"
+
+# Give every clock gate size in the netlist the gate model, which Liberty lacks
+for cell in $(grep -o '\bICG[A-Za-z0-9]*_ASAP7_75t_[A-Z]*\b' "$netlist" | sort -u); do
+  sed "s/\bICGx1_ASAP7_75t_L\b/$cell/" "$root/tb/models/ICGx1_ASAP7_75t_L.sv" > "$out/$cell.sv"
+  models="$models $out/$cell.sv"
+done
+echo "check_scan_shift: clock gate models for $(echo "$models" | grep -o 'ICG[A-Za-z0-9]*_ASAP7_75t_[A-Z]*' | tr '\n' ' ')"
 
 # Compile the gate-level netlist
 # C++ is built at -O0, because the compiler takes several times longer at -Os than the run it saves.
