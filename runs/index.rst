@@ -97,3 +97,12 @@ One row per run of the flow that decided something. From run 5 on, the slack at 
      - 0 router markers after seven passes; sign-off DRC 0 under the judged rules; routing check Corner_Spacing 3
      - 131,062 instances at global routing; 124,896 cells in the final database
      - ``run9.rst``
+   * - 10
+     - ring clock trunk; clock tree and global routing on run 9's placement, beside run 9's routing; detailed routing started
+     -
+     -
+     - 2,374 hold buffers at global routing
+     - 0
+     -
+     -
+     - ``run9.rst``, section Run 10 begun
