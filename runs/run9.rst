@@ -275,7 +275,12 @@ Project checks
     ok   XCHECK PASS; LATENCY PASS (5 cycles, limit 6)
     FAIL check_scan_shift: verilator exited with 1: Cannot find file containing module: 'ICGx2_ASAP7_75t_L'
 
-On extracted parasitics the core tree's skew at SS is 61.6 ps, 2.8 ps over the project's limit, against the balance step's 44.3 ps on the estimate (50.1 ps by this check's measure). At TT and FF it passes. The balance leaves leaf drivers at the ends of their size ladders with up to 45 ps of error, and these set the spread. The ring clock fails only at ``wire16758/A``, which run 10's trunk removes. The scan shift check had a model only for ``ICGx1``, while the balance step sizes the gate copies from ``ICGx2`` to ``ICGx8DC``. The check now writes the gate model for every clock gate cell in the netlist.
+On extracted parasitics the core tree's skew at SS is 61.6 ps, 2.8 ps over the project's limit, against the balance step's 44.3 ps on the estimate (50.1 ps by this check's measure). At TT and FF it passes. The balance leaves leaf drivers at the ends of their size ladders with up to 45 ps of error, and these set the spread. The ring clock fails only at ``wire16758/A``, which run 10's trunk removes. The scan shift check had a model only for ``ICGx1``, while the balance step sizes the gate copies from ``ICGx2`` to ``ICGx8DC``. The check now writes the gate model for every clock gate cell in the netlist. Run again by hand on run 9's final database, it passed::
+
+    check_scan_shift: clock gate models for ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L
+    scan shift: PASS
+    check_scan_shift: PASS, 9 chains in 315 s
+
 
 Run 9b: the ECO stage with the net split
 ----------------------------------------
