@@ -200,6 +200,43 @@ To balance your tree against the macro, use the clock arrival inside the block. 
 
 The model's figures come from one OpenROAD session per corner. The mean is sign-off's reference for the port budgets, and sign-off found the port registers of ``clk`` up to 89.4 ps from it at SS (3 of 322 over its 58.8 ps limit). ``make compare-model`` also reports the late and early arrival at the port registers alone, at each corner. On run 8 it did not run to the end, because the machine's memory was taken by another run's detailed routing, so that figure is still open.
 
+Run 9 replaced the clock tree. Its views have not been written yet, but its final database gives these arrivals, from the project's clock check (the midpoint of early and late arrival with the constraints' derates, over the 18,892 core registers and the 391 ring registers) and from sign-off's mean:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - Figure (ps), run 9
+     - ``clk`` SS
+     - ``clk`` TT
+     - ``clk`` FF
+     - ``ring_clk`` SS
+     - ``ring_clk`` TT
+     - ``ring_clk`` FF
+   * - Earliest register
+     - 327.3
+     - 246.5
+     - 200.7
+     - 329.6
+     - 248.0
+     - 202.7
+   * - Latest register
+     - 388.9
+     - 297.8
+     - 247.8
+     - 353.8
+     - 269.1
+     - 222.3
+   * - Mean over the registers, sign-off
+     - 336.5
+     - 254.1
+     - 207.6
+     - 316.8
+     - 238.9
+     - 195.9
+
+On run 9 sign-off found every port register of ``clk`` within 20.6 ps of the mean at SS, 16.3 ps at TT and 13.8 ps at FF. Run 10 adds a trunk to ``ring_clk``, which moves its arrivals about 70 ps later.
+
 Port timing
 -----------
 
