@@ -591,5 +591,6 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/eco_after.spef
 read_parasitics $::env(RESULTS_DIR)/eco_after.spef
 slacks after
+say "eco: [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}] slew and capacitance violations after"
 progress "extracted, slacks after"
 close $report
