@@ -98,7 +98,7 @@ One row per run of the flow that decided something. From run 5 on, the slack at 
      - 131,062 instances at global routing; 124,896 cells in the final database
      - ``run9.rst``
    * - 10
-     - ring clock trunk; clock tree and global routing on run 9's placement, beside run 9's routing; detailed routing started
+     - ring clock trunk; clock tree and global routing on run 9's placement, beside run 9's routing; detailed routing started and stopped in its first pass
      -
      -
      - 2,374 hold buffers at global routing

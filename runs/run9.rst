@@ -253,7 +253,7 @@ Run 10 starts from the same placement with the ring clock trunk (see the floorpl
     FAIL ring_clk func SS: 575 tree pins, worst slew 147.8 ps at clkbuf_leaf_38_ring_clk_trunk_8_out/A, limit 85 ps, 2 over: {clkbuf_leaf_39_ring_clk_trunk_8_out/A 127.8} {clkbuf_leaf_38_ring_clk_trunk_8_out/A 147.8}
     ok   ring_clk SS: insertion 485.9 / 495.6 / 553.2 ps (min / mean / max) over 391 flops, skew 67.3 ps, limit 250.0 ps
 
-The wire buffer's 128.8 ps is gone. The two leaf buffers of the tree builder's tree below the trunk keep their slews on this estimate. Run 8's extraction showed no pin of that tree over the limit but ``wire16758/A``, so they are left to the extracted check. The trunk adds about 70 ps to the ring clock's mean insertion, which the ring's 2.0 ns port budgets and the crossings' 1.0 ns bounds absorb. Global routing took 81 minutes at 4 threads, left no overflow (22.63% of the resources used) and inserted 2,374 hold buffers at the 15 ps margin. Detailed routing of run 10 started after run 9's sign-off run, at 12 threads.
+The wire buffer's 128.8 ps is gone. The two leaf buffers of the tree builder's tree below the trunk keep their slews on this estimate. Run 8's extraction showed no pin of that tree over the limit but ``wire16758/A``, so they are left to the extracted check. The trunk adds about 70 ps to the ring clock's mean insertion, which the ring's 2.0 ns port budgets and the crossings' 1.0 ns bounds absorb. Global routing took 81 minutes at 4 threads, left no overflow (22.63% of the resources used) and inserted 2,374 hold buffers at the 15 ps margin. Detailed routing of run 10 started after run 9's sign-off run, at 12 threads, and was stopped 60% into its first pass, so that the session could end between runs. Its global-route database is the start of the next attempt.
 
 The balance step of the clock-tree stage now estimates again only the nets of the cells that a round resized and updates the timing incrementally. On run 9's tree, 352 swaps gave arrivals and slews equal to those of a full estimate and timing update within 0.001 ps, at 52 s a round against 97 s. Run on run 9's placement in a session of its own, the balance took 1,265 s against about 45 minutes, and ended at the same skew (44.3 ps at SS, 37.8 ps at FF) and worst slew (83.0 ps). Run 10's tree was built before this change.
 
