@@ -45,7 +45,7 @@ The read-back loads the abstract and both netlists into OpenROAD with the kit's 
     read back: pdaf_wsched_slow.spef on pdaf_wsched.v, 128941 nets
     read back: build/views/pdaf_wsched.gds, cell pdaf_wsched, 451.008 x 114.750 um from (0.000, 0.000), 250 cells, 45 layers
 
-With the abstract cut to its first 20,000 bytes, the same step stopped on ``[ERROR ODB-0292]`` and ``make check-views`` exited with status 2.
+The views of run 9's final database were built and read back the same way, with ``check_views: PASS`` (see the run 9 record). With the abstract cut to its first 20,000 bytes, the same step stopped on ``[ERROR ODB-0292]`` and ``make check-views`` exited with status 2.
 
 Placement
 ---------

@@ -332,3 +332,18 @@ Stage times
    * - total
      - about 7 h 36 min
      - against the five hours that the flow aims at
+
+Hand-off views
+--------------
+
+``make -o build/pdaf_wsched/final.gds NUM_CORES=12 views``, with the repository's Makefile and scripts of commit 1ca5311 in run 9's clone, wrote the views from run 9's final database and read each back in 9 min 24 s::
+
+    read back: abstract 451.008 x 114.750 um, 277 pins, 13 obstruction shapes
+    read back: pdaf_wsched.v, 124904 instances, 125555 nets, 275 ports
+    read back: pdaf_wsched_power.v, 316887 instances, 125557 nets, 277 ports
+    model: func SS, 275 ports, 284 model pins      (and shift, TT and FF alike)
+    read back: pdaf_wsched_slow.spef on pdaf_wsched.v, 125564 nets
+    read back: build/views/pdaf_wsched.gds, cell pdaf_wsched, 451.008 x 114.750 um from (0.000, 0.000), 244 cells, 45 layers
+    check_views: PASS
+
+``make compare-model`` was not run on these views.
