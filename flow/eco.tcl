@@ -71,7 +71,98 @@ set worst_hold [expr {min($slow_hold, $fast_hold)}]
 # constraints, sta::max_fanout_violation_count crashed (run 9).
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 say "eco: $electrical slew and capacitance violations"
-if {$worst_setup >= 0 && $worst_hold >= 0 && $electrical == 0} {
+
+# Clock skew over the registers and clock slew at the clock ports' loads
+# The project's clock-tree check holds each clock's skew over its flops
+# (clock gates and SRAMs left out) to 5% of the period, and every clock tree
+# pin to the SDC's clock-path slew limit, at SS, TT and FF; this stage reads
+# the slow and fast corners. Its repairs aim 3 ps inside each limit.
+set clock_margin 3.0
+set sdc_file [open $::env(FLOW_SDC)]
+set sdc_text [read $sdc_file]
+close $sdc_file
+if {![regexp -line {^\s*set_max_transition\s+-clock_path\s+([0-9.]+)} $sdc_text -> clock_slew_limit]} {
+  utl::error FLW 962 "$::env(FLOW_SDC) sets no set_max_transition -clock_path"
+}
+# Each clock's flop clock pins with their leaf drivers
+set clock_leaves [dict create]
+foreach clock [all_clocks] {
+  set pins {}
+  foreach pin [all_registers -clock [get_name $clock] -clock_pins] {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match ICG* $master] || [string match fakeram* $master]} {
+      continue
+    }
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    set leaf NULL
+    if {[llength $driver] == 1} {
+      set leaf [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    }
+    lappend pins $pin $leaf
+  }
+  dict set clock_leaves [get_name $clock] $pins
+}
+proc clock_skew {clock_name} {
+  set first ""
+  set last ""
+  set total 0.0
+  set count 0
+  foreach {pin leaf} [dict get $::clock_leaves $clock_name] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "INF" || $arrival eq "-INF"} {
+      continue
+    }
+    if {$first eq "" || $arrival < [lindex $first 0]} {
+      set first [list $arrival $leaf]
+    }
+    if {$last eq "" || $arrival > [lindex $last 0]} {
+      set last [list $arrival $leaf]
+    }
+    set total [expr {$total + $arrival}]
+    incr count
+  }
+  return [list [lindex $first 0] [expr {$total / max(1, $count)}] [lindex $last 0] [lindex $first 1] [lindex $last 1]]
+}
+proc port_loads {port_name} {
+  set loads {}
+  foreach iterm [[[[ord::get_db_block] findBTerm $port_name] getNet] getITerms] {
+    if {[$iterm isInputSignal] || [[$iterm getMTerm] getIoType] eq "INPUT"} {
+      lappend loads [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  return $loads
+}
+proc slow_clock_ports {} {
+  set ports {}
+  foreach clock [all_clocks] {
+    foreach port [get_property $clock sources] {
+      set worst 0.0
+      foreach pin [port_loads [get_full_name $port]] {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+      }
+      if {$worst > $::clock_slew_limit - $::clock_margin} {
+        lappend ports [list [get_full_name $port] $worst]
+      }
+    }
+  }
+  return $ports
+}
+set clock_flaws 0
+foreach clock [all_clocks] {
+  set clock_name [get_name $clock]
+  lassign [clock_skew $clock_name] first mean last
+  set limit [expr {0.05 * [get_property $clock period]}]
+  say [format "eco: %s registers at SS %.1f to %.1f ps, mean %.1f ps, skew %.1f ps, limit %.1f ps" \
+    $clock_name $first $last $mean [expr {$last - $first}] $limit]
+  if {$last - $first > $limit - $clock_margin} {
+    incr clock_flaws
+  }
+}
+foreach entry [slow_clock_ports] {
+  say [format "eco: clock port %s drives loads at %.1f ps, limit %s ps" {*}$entry $clock_slew_limit]
+  incr clock_flaws
+}
+if {$worst_setup >= 0 && $worst_hold >= 0 && $electrical == 0 && $clock_flaws == 0} {
   say "eco: no violation at either corner, database unchanged"
   file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(ECO_OUT)
   close $report
@@ -103,6 +194,86 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
+
+# Buffer every clock port whose loads see a slow edge
+# Run 9's ring clock reached placement's wire buffer 74 um from its pin at
+# 94.5 ps at SS, behind the BUFx2 drive that the SDC gives every input. A
+# buffer at the pin carries the edge over the wire.
+foreach entry [slow_clock_ports] {
+  set port_name [lindex $entry 0]
+  set bterm [$block findBTerm $port_name]
+  set pin_box [$bterm getBBox]
+  set die [$block getDieArea]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin] + 2000), [$core xMax] - 2000) / 1000.0}]
+  set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin] + 2000), [$core yMax] - 2000) / 1000.0}]
+  set loads [port_loads $port_name]
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $loads -location [list $x $y] \
+    -buffer_name eco_clock_port_buffer -net_name eco_clock_port_net
+  say [format "eco: clock port %s buffered by a BUFx12f at (%.1f, %.1f) um" $port_name $x $y]
+}
+
+# Bring each clock's skew within its limit by the threshold flavour of the
+# leaf drivers
+# On run 9's final database, one leaf driver of six flops, a BUFx2 at the
+# low end of its size ladder 2 um from its branch buffer, reached its flops
+# 12 ps before any other and set clk's skew at SS to 61.6 ps against 58.8 ps.
+# The flavours of a cell share their pins and outline (the libraries'
+# abstracts differ only in the threshold implant layer), so a swap changes
+# no wire. Step the earliest leaf to a slower flavour, or the latest to a
+# faster one, whichever end lies farther from the mean, one step at a time.
+set flavours {R L SL}
+proc flavour_step {inst step} {
+  if {$inst eq "NULL" || ![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} [[$inst getMaster] getName] -> stem flavour]} {
+    return 0
+  }
+  set index [expr {[lsearch $::flavours $flavour] + $step}]
+  if {$index < 0 || $index >= [llength $::flavours]} {
+    return 0
+  }
+  set master [[ord::get_db] findMaster $stem[lindex $::flavours $index]]
+  if {$master eq "NULL"} {
+    return 0
+  }
+  $inst swapMaster $master
+  return 1
+}
+foreach clock [all_clocks] {
+  set clock_name [get_name $clock]
+  set limit [expr {0.05 * [get_property $clock period] - $clock_margin}]
+  set swaps 0
+  set stuck [dict create]
+  for {set step 1} {$step <= 40} {incr step} {
+    lassign [clock_skew $clock_name] first mean last first_leaf last_leaf
+    if {$last - $first <= $limit} {
+      break
+    }
+    set ends [expr {$mean - $first >= $last - $mean ? [list $first_leaf 1 $last_leaf -1] : [list $last_leaf -1 $first_leaf 1]}]
+    set moved 0
+    foreach {leaf direction} $ends {
+      # A leaf is never stepped back the way it came, so none swings
+      if {$leaf eq "NULL" || [dict exists $stuck [$leaf getName],$direction]} {
+        continue
+      }
+      dict set stuck [$leaf getName],[expr {-$direction}] 1
+      # direction 1 slows the earliest leaf (a step towards R), -1 speeds
+      # the latest one (a step towards SL)
+      if {[flavour_step $leaf [expr {-$direction}]]} {
+        say [format "eco: %s leaf %s to %s (registers %.1f to %.1f ps)" $clock_name [$leaf getName] \
+          [[$leaf getMaster] getName] $first $last]
+        set moved 1
+        incr swaps
+        break
+      }
+      dict set stuck [$leaf getName],$direction 1
+    }
+    if {!$moved} {
+      break
+    }
+  }
+  lassign [clock_skew $clock_name] first mean last
+  say [format "eco: %s skew %.1f ps at SS after %d leaf flavour swaps" $clock_name [expr {$last - $first}] $swaps]
+}
 
 # Repair slew and load, then setup, then hold at both corners
 # Hold is repaired to 3 ps here, not to the flow's margin. Run 8's
@@ -218,6 +389,12 @@ foreach net [$block getNets] {
     dict set dirty $name $net
   }
 }
+# A change of threshold flavour alone keeps a cell's pins, and its nets
+# keep their wires
+proc family {master} {
+  regsub {_ASAP7_75t_(R|L|SL)$} $master {} stem
+  return $stem
+}
 set added 0
 set moved 0
 set changed_insts [dict create]
@@ -226,7 +403,8 @@ foreach inst [$block getInsts] {
   if {![dict exists $before_place $name]} {
     incr added
     set changed 1
-  } elseif {[dict get $before_place $name] ne [$inst getLocation] || [dict get $before_master $name] ne [[$inst getMaster] getName]} {
+  } elseif {[dict get $before_place $name] ne [$inst getLocation] ||
+            [family [dict get $before_master $name]] ne [family [[$inst getMaster] getName]]} {
     incr moved
     set changed 1
   } else {
@@ -484,49 +662,198 @@ detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
 set markers [detailed_route_num_drvs]
 progress "detailed routing done, $markers router markers"
 
-# Reroute the nets at the router's markers with their held neighbours
-# A marker between a new wire and a held one can stay to the last pass,
-# since the held wire cannot move (run 7: four end-of-line markers on M2 from
-# pass 6 on). Release the held nets named at each marker, hold every other
-# routed net, and route the marked nets again.
-proc marker_nets {report_file} {
-  set names {}
-  set file [open $report_file]
-  foreach line [split [read $file] "\n"] {
-    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
-      foreach source [regexp -all -inline {\S+} $sources] {
-        if {[string match net:* $source]} {
-          lappend names [string range $source 4 end]
-        }
-      }
-    }
-  }
-  close $file
-  return [lsort -unique $names]
-}
-for {set round 1} {$markers > 0 && $round <= 2} {incr round} {
-  set marked [dict create]
-  foreach name [marker_nets $::env(REPORTS_DIR)/eco_route_drc.rpt] {
-    set net [$block findNet $name]
-    if {$net ne "NULL"} {
-      dict set marked $name $net
-    }
-  }
-  set still_held {}
-  foreach {net wire} $held {
-    if {![dict exists $marked [$net getName]]} {
-      lappend still_held $net $wire
-      continue
-    }
+# Release the held nets and give back their guides
+set tech [ord::get_db_tech]
+proc release_held {} {
+  foreach {net wire} $::held {
     foreach swire [$net getSWires] {
       odb::dbSWire_destroy $swire
     }
     $net clearSpecial
     $wire attach $net
-    odb::dbWire_destroy $wire
-    dict unset kept_guides [$net getName]
+    foreach {layer via_layer x1 y1 x2 y2 congested jumper term} [dict get $::kept_guides [$net getName]] {
+      set box [odb::new_Rect $x1 $y1 $x2 $y2]
+      set created [odb::dbGuide_create $net [$::tech findLayer $layer] [$::tech findLayer $via_layer] $box $congested]
+      odb::delete_Rect $box
+      if {$jumper} {
+        $created setIsJumper 1
+      }
+      if {$term} {
+        $created setIsConnectedToTerm 1
+      }
+    }
   }
-  set held $still_held
+  set ::held {}
+}
+
+# Check the ground of the rerouted nets with the router's own checker
+# The router does not check corner spacing between a wire that it routes and
+# one held as special wiring: on run 9, this stage's routing ended with no
+# marker, and sign-off found three Corner_Spacing markers, each between a net
+# rerouted here and one held. With every net regular again, drt::check_drc
+# over the boxes of each rerouted net's wires (grown by 1 um, touching boxes
+# merged up to 40 by 40 um) finds them: on run 9's ECO database, boxes of
+# 20 um around the three places found all three. Each call reads the whole
+# design again (about 25 s on run 9).
+# Only markers that name a rerouted net count: the checker also reports
+# markers that sign-off does not (run 9's ECO database, a 20 um box around
+# (160, 43) um: 35 markers, of which only the corner-spacing one is in
+# sign-off's report).
+proc wire_boxes {net grow} {
+  set boxes {}
+  $::paths begin [$net getWire]
+  while {[$::paths getNextPath $::path]} {
+    while {[$::paths getNextShape $::element]} {
+      set shape [odb::dbWirePathShape_shape_get $::element]
+      lappend boxes [list [expr {[$shape xMin] - $grow}] [expr {[$shape yMin] - $grow}] \
+        [expr {[$shape xMax] + $grow}] [expr {[$shape yMax] + $grow}]]
+    }
+  }
+  return $boxes
+}
+# Merge touching boxes while the union stays within max_area
+# The checker's memory grows with the box: a box of 150 by 115 um on run 9's
+# ECO database reached 45 GB and was stopped.
+proc merge_boxes {boxes max_area} {
+  set merged 1
+  while {$merged} {
+    set merged 0
+    set out {}
+    foreach box $boxes {
+      lassign $box x1 y1 x2 y2
+      set joined 0
+      for {set i 0} {$i < [llength $out]} {incr i} {
+        lassign [lindex $out $i] a1 b1 a2 b2
+        if {$x1 <= $a2 && $a1 <= $x2 && $y1 <= $b2 && $b1 <= $y2} {
+          set union [list [expr {min($x1, $a1)}] [expr {min($y1, $b1)}] [expr {max($x2, $a2)}] [expr {max($y2, $b2)}]]
+          lassign $union u1 v1 u2 v2
+          if {double($u2 - $u1) * ($v2 - $v1) <= $max_area} {
+            lset out $i $union
+            set joined 1
+            set merged 1
+            break
+          }
+        }
+      }
+      if {!$joined} {
+        lappend out $box
+      }
+    }
+    set boxes $out
+  }
+  return $boxes
+}
+# Markers of a checker or router report: type, layer, box and source nets
+proc read_markers {report_file} {
+  set markers {}
+  set file [open $report_file]
+  set type ""
+  set names {}
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^\s*violation type:\s*(.*\S)\s*$} $line -> type]} {
+      set names {}
+    } elseif {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      set names {}
+      foreach source [regexp -all -inline {\S+} $sources] {
+        if {[string match net:* $source]} {
+          lappend names [string range $source 4 end]
+        }
+      }
+    } elseif {[regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\) on Layer (\S+)} \
+                 $line -> x1 y1 x2 y2 layer]} {
+      lappend markers [list $type $layer [list $x1 $y1 $x2 $y2] $names]
+    }
+  }
+  close $file
+  return $markers
+}
+set check_calls 0
+proc check_rerouted {names round} {
+  set block [ord::get_db_block]
+  set grow [expr {[$block getDbUnitsPerMicron]}]
+  set die [$block getDieArea]
+  set boxes {}
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    foreach box [wire_boxes $net $grow] {
+      lassign $box x1 y1 x2 y2
+      lappend boxes [list [expr {max([$die xMin], $x1)}] [expr {max([$die yMin], $y1)}] \
+        [expr {min([$die xMax], $x2)}] [expr {min([$die yMax], $y2)}]]
+    }
+  }
+  set boxes [merge_boxes $boxes [expr {1600.0 * $grow * $grow}]]
+  set counted {}
+  set all 0
+  set index 0
+  foreach box $boxes {
+    incr index
+    incr ::check_calls
+    set category eco_check_${round}_$index
+    set report_file $::env(REPORTS_DIR)/eco_check_${round}_$index.rpt
+    drt::check_drc -box $box -output_file $report_file -marker_name $category
+    set category_object [$block findMarkerCategory $category]
+    if {$category_object ne "NULL"} {
+      odb::dbMarkerCategory_destroy $category_object
+    }
+    foreach marker [read_markers $report_file] {
+      incr all
+      lassign $marker type layer marker_box marker_names
+      foreach name $marker_names {
+        if {[lsearch -exact $names $name] >= 0} {
+          lappend counted $marker
+          break
+        }
+      }
+    }
+  }
+  say "eco: check round $round, [llength $boxes] boxes over [llength $names] rerouted nets, $all checker markers, [llength $counted] of them on a rerouted net"
+  foreach marker $counted {
+    lassign $marker type layer marker_box marker_names
+    say [format "eco:   %s on %s at %s: %s" $type $layer $marker_box [join $marker_names " and "]]
+  }
+  return $counted
+}
+
+# Route again the nets at every marker, with every other net held
+# Each round releases the held nets, checks the ground of the nets that the
+# round rerouted, and routes again the nets named at the router's markers and
+# at the checker's markers on a rerouted net (both nets of a pair, since a
+# held wire cannot move), for up to three rounds. Run 7 had four end-of-line
+# markers between a new wire and a held one from the router's pass 6 on.
+set rerouted_names [dict keys $dirty]
+foreach name [dict keys $before_pins] {
+  if {![dict exists $kept_guides $name]} {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      lappend rerouted_names $name
+    }
+  }
+}
+set rerouted_names [lsort -unique $rerouted_names]
+for {set round 1} {1} {incr round} {
+  set router_nets {}
+  if {$markers > 0} {
+    set router_nets [lsort -unique [join [lmap marker [read_markers $::env(REPORTS_DIR)/eco_route_drc.rpt] {lindex $marker 3}]]]
+  }
+  release_held
+  progress "round $round: held nets released"
+  set checked [check_rerouted $rerouted_names $round]
+  set check_nets [lsort -unique [join [lmap marker $checked {lindex $marker 3}]]]
+  set check_markers [llength $checked]
+  progress "round $round: rerouted nets checked"
+  set marked [dict create]
+  foreach name [concat $router_nets $check_nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set marked $name $net
+    }
+  }
+  if {[dict size $marked] == 0 || $round > 3} {
+    break
+  }
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} {
       continue
@@ -539,35 +866,15 @@ for {set round 1} {$markers > 0 && $round <= 2} {incr round} {
     dict set kept_guides [$net getName] [save_guides $net]
     lappend held $net [hold_net $net]
   }
-  say "eco: marker round $round, [dict size $marked] nets rerouted"
+  say "eco: marker round $round, [dict size $marked] nets rerouted ([llength $router_nets] at router markers, [llength $check_nets] at checker markers)"
   global_route -allow_congestion
   detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
     -droute_end_iter $end_iteration -verbose 1 {*}$access_args
   set markers [detailed_route_num_drvs]
   progress "marker round $round done, $markers router markers"
+  set rerouted_names [dict keys $marked]
 }
-
-# Release the held nets and give back their guides
-set tech [ord::get_db_tech]
-foreach {net wire} $held {
-  foreach swire [$net getSWires] {
-    odb::dbSWire_destroy $swire
-  }
-  $net clearSpecial
-  $wire attach $net
-  foreach {layer via_layer x1 y1 x2 y2 congested jumper term} [dict get $kept_guides [$net getName]] {
-    set box [odb::new_Rect $x1 $y1 $x2 $y2]
-    set created [odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via_layer] $box $congested]
-    odb::delete_Rect $box
-    if {$jumper} {
-      $created setIsJumper 1
-    }
-    if {$term} {
-      $created setIsConnectedToTerm 1
-    }
-  }
-}
-progress "held nets released"
+say "eco: $markers router markers and $check_markers checker markers on rerouted nets left, $check_calls checker calls"
 
 # Check antennas on every net
 set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]
