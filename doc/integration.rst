@@ -3,7 +3,7 @@ Integration notes
 
 ``pdaf_wsched`` is delivered as one hard macro for ASAP7, placed once in the camera processor between the image front end and the subject-detection engine. This page gives what you need to place it, connect its supplies and signals, time it at the chip level and test it. Port functions and formats are in the interface page, and the reset and clock behaviour behind them in the specification.
 
-Every figure below names the run that produced it. They come from run 8, whose routed database is the latest one (see the run 8 record), and they will be refreshed from the closing run. Run 8 is not signed off. Sign-off's verdict was FAIL, with DRC, hold at FF, clock and slew items open, and ``signoff/pending`` lists them. Run 9 replaces run 8's clock tree, so every clock figure on this page is run 8's and will change.
+Every figure below names the run that produced it. Most come from run 8 (see the run 8 record). Run 9 replaced run 8's clock tree, and the clock arrivals of its final database and the comparison of its timing models with the block are given as run 9's. All of them will be refreshed from the closing run. Run 8 is not signed off. Sign-off's verdict was FAIL, with DRC, hold at FF, clock and slew items open, and ``signoff/pending`` lists them.
 
 Views
 -----
@@ -198,9 +198,9 @@ To balance your tree against the macro, use the clock arrival inside the block. 
      - 236.9
      - 194.3
 
-The model's figures come from one OpenROAD session per corner. The mean is sign-off's reference for the port budgets, and sign-off found the port registers of ``clk`` up to 89.4 ps from it at SS (3 of 322 over its 58.8 ps limit). ``make compare-model`` also reports the late and early arrival at the port registers alone, at each corner. On run 8 it did not run to the end, because the machine's memory was taken by another run's detailed routing, so that figure is still open.
+The model's figures come from one OpenROAD session per corner. The mean is sign-off's reference for the port budgets, and sign-off found the port registers of ``clk`` up to 89.4 ps from it at SS (3 of 322 over its 58.8 ps limit).
 
-Run 9 replaced the clock tree. Its views have not been written yet, but its final database gives these arrivals, from the project's clock check (the midpoint of early and late arrival with the constraints' derates, over the 18,892 core registers and the 391 ring registers) and from sign-off's mean:
+Run 9 replaced the clock tree. Its final database gives these arrivals, from the project's clock check (the midpoint of early and late arrival with the constraints' derates, over the 18,892 core registers and the 391 ring registers) and from sign-off's mean:
 
 .. list-table::
    :header-rows: 1
@@ -237,6 +237,62 @@ Run 9 replaced the clock tree. Its views have not been written yet, but its fina
 
 The two measures differ, so for ``ring_clk`` sign-off's mean lies below the check's earliest register. Balance your tree against sign-off's mean, which the port budgets use. On run 9 sign-off found every port register of ``clk`` within 20.6 ps of the mean at SS, 16.3 ps at TT and 13.8 ps at FF. Run 10 adds a trunk to ``ring_clk``, which moves its arrivals about 70 ps later.
 
+``make compare-model`` also measures the clock arrival at the port registers alone, that is the registers that an input port reaches and those that drive an output port (322 on ``clk`` and 36 on ``ring_clk``). Its figures are late and early arrivals with the constraints' 5% derates and with the driving cell at the clock pin, so they are a third measure beside the two above. Run 9 gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - Port registers (ps), run 9
+     - ``clk`` SS
+     - ``clk`` TT
+     - ``clk`` FF
+     - ``ring_clk`` SS
+     - ``ring_clk`` TT
+     - ``ring_clk`` FF
+   * - Late arrival, earliest register
+     - 341.0
+     - 255.9
+     - 207.9
+     - 331.0
+     - 249.4
+     - 204.4
+   * - Late arrival, mean
+     - 362.3
+     - 272.3
+     - 221.4
+     - 343.4
+     - 259.6
+     - 213.4
+   * - Late arrival, latest register
+     - 383.7
+     - 288.3
+     - 233.9
+     - 353.2
+     - 268.5
+     - 221.6
+   * - Early arrival, earliest register
+     - 290.8
+     - 219.7
+     - 179.6
+     - 290.8
+     - 219.8
+     - 180.3
+   * - Early arrival, mean
+     - 309.3
+     - 233.8
+     - 191.2
+     - 301.8
+     - 228.6
+     - 188.1
+   * - Early arrival, latest register
+     - 329.6
+     - 248.7
+     - 202.4
+     - 311.0
+     - 237.0
+     - 195.9
+
 Port timing
 -----------
 
@@ -264,7 +320,10 @@ The block's constraints give each interface a budget that counts from the mean c
 
 The result port crosses the die to the lens-control processor, so it has the larger budget. The block delivers ``res_valid`` and ``res_data`` within 536 ps (the 1,176 ps period less the 640 ps budget) of the mean clock arrival at its registers, less the 35 ps of setup uncertainty. Your wiring and repeaters to the lens-control processor then have 640 ps, less the capture register's setup time and any lead of the block's mean clock arrival over that register's clock. ``res_ready`` on the way back has the same 640 ps.
 
-The timing model at SS was compared with the block's own timing of the same port paths by ``scripts/compare_timing_model.sh`` (``make compare-model``). The block was timed on run 8's final database with the extracted SPEF, the model in OpenSTA, both with the same constraints and propagated clocks. To take the block's reference at the mean register arrival out of the comparison, every figure is a time from the clock edge at the clock pin: for an input the latest arrival that meets setup and the earliest that meets hold, for an output its latest and earliest change. A positive difference means the model allows a later input or gives a later output than the block.
+Timing model against the block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make compare-model`` times each port path twice, once in the block on its final database with the extracted SPEF and once through the timing model in OpenSTA, both with the same constraints and propagated clocks. On run 9 it ran to its end for the functional mode at SS, TT and FF and for scan shift at SS. To take the block's reference at the mean register arrival out of the comparison, every figure is a time from the clock edge at the clock pin: for an input the latest arrival that meets setup and the earliest that meets hold, for an output its latest and earliest change. Each row gives the worst port of its group. A positive difference means that the model allows a later input or gives a later output than the block. All figures are in ps and come from run 9, first at SS in both modes:
 
 .. list-table::
    :header-rows: 1
@@ -279,178 +338,500 @@ The timing model at SS was compared with the block's own timing of the same port
      - Model less block, func / shift
    * - ``ph_*`` inputs
      - setup
-     - 1,109.2
-     - 1,144.9
-     - 9,933.2
-     - 9,968.9
-     - +35.7 / +35.7
+     - 1,212.5
+     - 1,240.6
+     - 10,036.5
+     - 10,064.6
+     - +28.1 / +28.1
    * -
      - hold
-     - 273.7
-     - 246.1
-     - 273.7
-     - 246.1
-     - -27.6 / -27.6
+     - 263.4
+     - 236.7
+     - 263.4
+     - 236.7
+     - -26.7 / -26.7
    * - ``dsc_*`` inputs
      - setup
-     - 977.0
-     - 1,020.7
-     - 9,801.0
-     - 9,844.7
-     - +43.7 / +43.7
+     - 923.7
+     - 963.5
+     - 9,747.7
+     - 9,787.5
+     - +39.8 / +39.8
    * -
      - hold
-     - 269.7
-     - 246.3
-     - 269.7
-     - 246.3
-     - -23.4 / -23.4
+     - 270.7
+     - 244.9
+     - 270.7
+     - 244.9
+     - -25.8 / -25.8
    * - ``res_ready``
      - setup
-     - 1,142.0
-     - 1,172.8
-     - 9,966.0
-     - 9,996.8
-     - +30.8 / +30.8
+     - 1,179.3
+     - 1,207.8
+     - 10,003.3
+     - 10,031.8
+     - +28.5 / +28.5
    * -
      - hold
-     - 275.5
-     - 248.7
-     - 275.5
-     - 248.7
-     - -26.8 / -26.8
+     - 251.2
+     - 225.7
+     - 251.2
+     - 225.7
+     - -25.5 / -25.5
    * - ``ring_in_*``
      - setup
-     - 4,881.9
-     - 4,914.5
-     - 9,881.9
-     - 9,914.5
-     - +32.6 / +32.6
+     - 4,890.3
+     - 4,924.3
+     - 9,890.3
+     - 9,924.3
+     - +34.0 / +34.0
    * -
      - hold
-     - 148.5
-     - 124.5
-     - 148.5
-     - 124.5
-     - -24.0 / -24.0
+     - 184.6
+     - 159.8
+     - 184.6
+     - 159.8
+     - -24.8 / -24.8
    * - ``scan_in[0]`` to ``[7]``
      - setup
-     - 1,201.4
-     - 1,236.8
+     - 1,260.1
+     - 1,286.2
      - none
-     - 10,060.8
-     - +35.4 / -
+     - 10,110.2
+     - +26.1 / -
    * -
      - hold
-     - 298.3
-     - 272.8
+     - 267.2
+     - 246.5
      - none
-     - 272.8
-     - -25.5 / -
+     - 246.5
+     - -20.7 / -
    * - ``scan_in[8]``
      - setup
-     - missing
-     - 5,023.1
-     - 9,994.9
-     - 10,023.1
-     - - / +28.2
+     - 5,026.0
+     - 5,053.8
+     - 10,026.0
+     - 10,053.8
+     - +27.8 / +27.8
    * -
      - hold
-     - missing
-     - 108.6
-     - 131.4
-     - 108.6
-     - - / -22.8
+     - 163.2
+     - 139.6
+     - 163.2
+     - 139.6
+     - -23.6 / -23.6
    * - ``ph_ready``
      - latest
-     - missing
-     - 692.3
-     - 584.7
-     - 692.3
-     - - / +107.6
+     - 791.6
+     - 784.6
+     - 531.9
+     - 784.6
+     - -7.0 / +252.7
    * -
      - earliest
-     - missing
-     - 620.9
-     - 500.8
-     - 620.9
-     - - / +120.1
+     - 454.0
+     - 698.4
+     - 454.0
+     - 698.4
+     - +244.4 / +244.4
    * - ``dsc_ready``
      - latest
-     - 701.7
-     - 694.7
-     - 701.7
-     - 694.7
-     - -7.0 / -7.0
+     - 786.6
+     - 779.6
+     - 632.0
+     - 779.6
+     - -7.0 / +147.6
    * -
      - earliest
-     - 591.5
-     - 624.7
-     - 595.4
-     - 624.7
-     - +33.2 / +29.3
+     - 530.7
+     - 685.6
+     - 530.7
+     - 685.6
+     - +154.9 / +154.9
    * - ``res_valid``, ``res_data``
      - latest
-     - 706.6
-     - 699.1
-     - 571.4
-     - 699.1
-     - -7.5 / +127.7
+     - 790.0
+     - 782.5
+     - 568.7
+     - 782.5
+     - -7.5 / +213.8
    * -
      - earliest
-     - 433.1
-     - 450.5
-     - 433.1
-     - 450.5
-     - +17.4 / +17.4
+     - 423.7
+     - 441.3
+     - 423.7
+     - 441.3
+     - +17.6 / +17.6
    * - ``ring_out_*``
      - latest
-     - 619.3
-     - 611.3
-     - 508.9
-     - 611.3
-     - -8.0 / +102.4
+     - 645.7
+     - 636.7
+     - 504.2
+     - 636.7
+     - -9.0 / +132.5
    * -
      - earliest
      - 405.8
-     - 414.7
+     - 413.9
      - 405.8
-     - 414.7
-     - +8.9 / +8.9
+     - 413.9
+     - +8.1 / +8.1
    * - ``scan_out[0]`` to ``[7]``
      - latest
-     - 827.1
-     - 820.0
-     - 696.6
-     - 820.0
-     - -7.1 / +123.4
+     - 823.6
+     - 816.5
+     - 638.4
+     - 816.5
+     - -7.1 / +178.1
    * -
      - earliest
-     - 485.9
-     - 501.2
-     - 485.9
-     - 501.2
-     - +15.3 / +15.3
+     - 490.6
+     - 509.3
+     - 490.6
+     - 509.3
+     - +18.7 / +18.7
    * - ``scan_out[8]``
      - latest
-     - 834.9
-     - 829.4
-     - 834.9
-     - 829.4
-     - -5.5 / -5.5
+     - 856.5
+     - 850.2
+     - 856.5
+     - 850.2
+     - -6.3 / -6.3
    * -
      - earliest
-     - 727.6
-     - 741.5
-     - 727.6
-     - 741.5
-     - +13.9 / +13.9
+     - 748.9
+     - 762.5
+     - 748.9
+     - 762.5
+     - +13.6 / +13.6
 
-All figures are in ps at SS on run 8. The four block figures marked missing were lost with the log of the functional run. They will come with the closing run, together with the TT and FF rows that ``make compare-model`` also gives.
+The functional mode at TT and FF:
 
-In the functional mode the model is optimistic throughout. It lets inputs arrive 31 to 44 ps later and change 23 to 28 ps earlier than the block allows, and its outputs change up to 8 ps earlier at the latest and 9 to 33 ps later at the earliest. ``write_timing_model`` sets the constraints' derates aside while it writes the model, so the model's setup and hold arcs carry none of the block's 5% on-chip variation, and 5% of the insertion delay and data paths involved is about the size of these differences. Leave 45 ps of margin on the input budgets and 35 ps of hold margin on the outputs at the chip level, or time the block flat from its netlist and SPEF where the margin is thin.
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 11 11 11 11 11 11
 
-The model is written in the functional mode. In scan shift the block's latest changes at ``ph_ready``, the result port, ``ring_out_*`` and the core scan outputs come 102 to 128 ps earlier than the model gives, and its earliest change at ``ph_ready`` 120 ps earlier. At 100 MHz the setup side has microseconds to spare, but the hold side is 120 ps optimistic at ``ph_ready``. Time the shift mode from the netlist and SPEF, or leave that margin on the hold of the receivers.
+   * - Ports
+     - Check
+     - Block, TT
+     - Model, TT
+     - Model less block, TT
+     - Block, FF
+     - Model, FF
+     - Model less block, FF
+   * - ``ph_*`` inputs
+     - setup
+     - 1,209.8
+     - 1,230.5
+     - +20.7
+     - 1,204.5
+     - 1,220.5
+     - +16.0
+   * -
+     - hold
+     - 213.3
+     - 194.4
+     - -18.9
+     - 185.8
+     - 171.6
+     - -14.2
+   * - ``dsc_*`` inputs
+     - setup
+     - 1,011.0
+     - 1,039.5
+     - +28.5
+     - 1,051.4
+     - 1,074.2
+     - +22.8
+   * -
+     - hold
+     - 217.3
+     - 198.8
+     - -18.5
+     - 185.1
+     - 171.0
+     - -14.1
+   * - ``res_ready``
+     - setup
+     - 1,180.6
+     - 1,201.7
+     - +21.1
+     - 1,178.3
+     - 1,195.3
+     - +17.0
+   * -
+     - hold
+     - 201.2
+     - 183.1
+     - -18.1
+     - 172.2
+     - 158.4
+     - -13.8
+   * - ``ring_in_*``
+     - setup
+     - 4,921.0
+     - 4,947.7
+     - +26.7
+     - 4,929.2
+     - 4,951.3
+     - +22.1
+   * -
+     - hold
+     - 141.0
+     - 124.9
+     - -16.1
+     - 120.9
+     - 108.5
+     - -12.4
+   * - ``scan_in[0]`` to ``[7]``
+     - setup
+     - 1,236.4
+     - 1,255.0
+     - +18.6
+     - 1,218.1
+     - 1,232.5
+     - +14.4
+   * -
+     - hold
+     - 208.8
+     - 193.7
+     - -15.1
+     - 179.6
+     - 166.8
+     - -12.8
+   * - ``scan_in[8]``
+     - setup
+     - 5,014.8
+     - 5,037.4
+     - +22.6
+     - 5,007.2
+     - 5,026.3
+     - +19.1
+   * -
+     - hold
+     - 128.0
+     - 111.9
+     - -16.1
+     - 108.5
+     - 95.7
+     - -12.8
+   * - ``ph_ready``
+     - latest
+     - 571.1
+     - 566.8
+     - -4.3
+     - 444.9
+     - 442.2
+     - -2.7
+   * -
+     - earliest
+     - 336.4
+     - 507.7
+     - +171.3
+     - 269.5
+     - 397.6
+     - +128.1
+   * - ``dsc_ready``
+     - latest
+     - 565.0
+     - 560.7
+     - -4.3
+     - 438.9
+     - 436.1
+     - -2.8
+   * -
+     - earliest
+     - 394.5
+     - 497.0
+     - +102.5
+     - 314.0
+     - 387.6
+     - +73.6
+   * - ``res_valid``, ``res_data``
+     - latest
+     - 568.5
+     - 563.6
+     - -4.9
+     - 442.0
+     - 438.7
+     - -3.3
+   * -
+     - earliest
+     - 312.8
+     - 324.9
+     - +12.1
+     - 250.0
+     - 258.3
+     - +8.3
+   * - ``ring_out_*``
+     - latest
+     - 475.4
+     - 470.8
+     - -4.6
+     - 381.5
+     - 378.3
+     - -3.2
+   * -
+     - earliest
+     - 302.0
+     - 310.3
+     - +8.3
+     - 242.9
+     - 250.5
+     - +7.6
+   * - ``scan_out[0]`` to ``[7]``
+     - latest
+     - 602.6
+     - 598.1
+     - -4.5
+     - 475.7
+     - 472.8
+     - -2.9
+   * -
+     - earliest
+     - 359.9
+     - 372.4
+     - +12.5
+     - 285.1
+     - 294.1
+     - +9.0
+   * - ``scan_out[8]``
+     - latest
+     - 624.9
+     - 623.4
+     - -1.5
+     - 494.1
+     - 494.4
+     - +0.3
+   * -
+     - earliest
+     - 544.4
+     - 556.0
+     - +11.6
+     - 429.7
+     - 439.4
+     - +9.7
+
+At the inputs the model is optimistic at every corner. At SS it lets inputs arrive 26.1 to 39.8 ps later and change 20.7 to 26.7 ps earlier than the block allows, at TT 18.6 to 28.5 ps later and 15.1 to 18.9 ps earlier, and at FF 14.4 to 22.8 ps later and 12.4 to 14.2 ps earlier. ``write_timing_model`` sets the constraints' derates aside while it writes the model, so its setup and hold arcs carry none of the block's 5% on-chip variation, and 5% of the insertion delay and data paths involved is about the size of these differences.
+
+At the outputs the model's latest change comes 6.3 to 9.0 ps before the block's at SS per group, up to 4.9 ps before at TT and within 3.3 ps at FF. The model is written without the driving cell, that is with an edge of no slew at ``clk``. In the block the constraints' ``BUFx2_ASAP7_75t_R`` gives the pin a 23 ps edge at SS, which slows the first trunk buffer (``clk_trunk_root`` takes 22.5 ps instead of 15.8 ps on the late path to ``ph_ready``). The model's chip session adds the driving cell's own delay at the macro's clock pin, but not this.
+
+``write_timing_model`` gives each clocked output a single arc per edge, taken from the latest arrival over all of the output's startpoints. The chip timer uses that arc for the early check as well and derates it by 0.95. At 89 of the 93 outputs the earliest and the latest change come from the same register, and there the model's earliest change is 7.5 to 22.3 ps later than the block's at SS, port by port, and 7.6 to 12.5 ps later per group at TT and FF.
+
+Four outputs have two startpoints: ``ph_ready``, ``dsc_ready`` and ``res_valid`` are each their own register ANDed with the inverted core reset (``ph_ready = ph_ready_raw & ~rst``), and ``ring_out_valid`` likewise with the ring reset. Their earliest change comes from their own register, but their latest comes from the reset register of the synchronizer, whose output is buffered out to every gated port. These are run 9's two paths to ``ph_ready`` at SS in the functional mode, from the block:
+
+.. code-block:: text
+
+    Startpoint: u_writer/ph_ready_raw$_SDFF_PP0_       Path Type: min
+    Fanout    Cap   Slew  Delay   Time   Description
+                    34.2    0.9  319.2 ^ u_writer/ph_ready_raw$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_L)
+         2    1.3   30.1   61.2  380.4 v u_writer/ph_ready_raw$_SDFF_PP0_/QN (SDFHx1_ASAP7_75t_L)
+         1    0.9   11.9   18.0  423.9 ^ _11_/Y (AND2x2_ASAP7_75t_SL)
+                    35.2    0.4  454.0 ^ ph_ready (out)
+
+    Startpoint: u_core_reset/rst_register$_DFF_PN1_    Path Type: max
+    Fanout    Cap   Slew  Delay   Time   Description
+                    51.6    3.7  359.8 ^ u_core_reset/rst_register$_DFF_PN1_/CLK (DFFASRHQNx1_ASAP7_75t_L)
+         1    0.6   25.6   70.1  429.9 v u_core_reset/rst_register$_DFF_PN1_/QN (DFFASRHQNx1_ASAP7_75t_L)
+        10   21.5  137.4   82.7  567.2 ^ rebuffer16761/Y (BUFx2_ASAP7_75t_L)
+         3   20.6   99.9   62.2  631.3 v _09_/Y (INVx3_ASAP7_75t_L)
+         1   20.7   74.1   61.1  700.3 v place12810/Y (BUFx3_ASAP7_75t_L)
+         1    1.1   15.8   35.4  756.7 v _11_/Y (AND2x2_ASAP7_75t_SL)
+                    27.7    0.5  791.6 v ph_ready (out)
+
+The model's ``ph_ready`` arc is the second path. At the port's load it gives 726.4 ps rising and 738.6 ps falling, and the block, timed as the model is written (without derates and without the clock pin's driving cell), reaches ``ph_ready`` through the reset register at 726.2 and 738.4 ps. The earliest arrival through ``ph_ready_raw``, 465.1 ps on the same terms, is in no arc. The model's earliest change of 698.4 ps is the rising arc derated by 0.95, plus 8.2 ps for the driving cell at its clock pin. A model written again from run 9's database in the same way has the same ``ph_ready`` and ``dsc_ready`` arcs, so the view is what the tool writes from these constraints. The difference comes from the startpoint that the arc was built from, not from the derates, the case analysis or the missing driving cell. The block's figures are the right ones. At SS in the functional mode, port by port:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 12 12 15 15 16
+
+   * - Port
+     - Earliest, block
+     - Earliest, model
+     - Model less block
+     - Latest, block, own register
+     - Latest, block, reset register
+     - Latest, model
+   * - ``ph_ready``
+     - 454.0
+     - 698.4
+     - +244.4
+     - 531.9
+     - 791.6
+     - 784.6
+   * - ``dsc_ready``
+     - 530.7
+     - 685.6
+     - +154.9
+     - 624.1
+     - 786.6
+     - 779.6
+   * - ``res_valid``
+     - 482.3
+     - 693.7
+     - +211.4
+     - 562.4
+     - 790.0
+     - 782.5
+   * - ``ring_out_valid`` (on ``ring_clk``)
+     - 437.2
+     - 570.8
+     - +133.6
+     - 498.5
+     - 645.7
+     - 636.7
+
+``res_valid`` and ``ring_out_valid`` do not show in the group rows above, because ``res_data[29]`` and ``ring_out_data[11]`` change earlier still. At TT and FF the same two startpoints set the earliest and latest change of all four ports, and the earliest changes are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 12 12 12 12 12
+
+   * - Port
+     - Block, TT
+     - Model, TT
+     - Model less block, TT
+     - Block, FF
+     - Model, FF
+     - Model less block, FF
+   * - ``ph_ready``
+     - 336.4
+     - 507.7
+     - +171.3
+     - 269.5
+     - 397.6
+     - +128.1
+   * - ``dsc_ready``
+     - 394.5
+     - 497.0
+     - +102.5
+     - 314.0
+     - 387.6
+     - +73.6
+   * - ``res_valid``
+     - 353.9
+     - 502.5
+     - +148.6
+     - 280.9
+     - 391.8
+     - +110.9
+   * - ``ring_out_valid``
+     - 324.7
+     - 423.7
+     - +99.0
+     - 261.3
+     - 338.0
+     - +76.7
+
+On run 8 the latest change at ``dsc_ready`` was 701.7 ps in both modes. Scan shift holds the reset at 0 by case analysis, so that path must have come from ``dsc_ready_raw`` itself, the arc followed the same register as the earliest change, and the difference at the earliest change was 33.2 ps. On run 9 the reset register's path reaches ``dsc_ready`` at 786.6 ps, after ``dsc_ready_raw``'s 624.1 ps, and the arc follows the reset path. Run 9's reset net passes ``rebuffer16761``, a ``BUFx2`` with ten loads and a 137 ps edge, and its late path takes 431.8 ps from the reset register's clock pin to ``ph_ready``.
+
+The reset register's path cannot change these ports at a clock edge. Each gated register is cleared synchronously by the same reset, so at the edge that releases the reset it still holds 0, and the reset's assertion reaches the port through the register's asynchronous set, which the timer does not time. In traffic the latest change is the own register's (531.9 ps at ``ph_ready`` at SS), so the model's latest figure at these four ports is 138.2 to 252.7 ps pessimistic, which is on the safe side for setup.
+
+The model has no arc for the early paths of these four ports. Time the hold of their receivers from the block's earliest figures above, or flat from the netlist and SPEF. Elsewhere, leave 45 ps of margin on the input budgets and 35 ps of hold margin on the outputs at the chip level, or time the block flat where the margin is thin. These margins cover run 9's largest differences outside the four ports, 39.8 ps at an input and 22.3 ps at an output, both at SS.
+
+The model is written in the functional mode. In scan shift the block's input checks and earliest changes differ from the model by the same amounts as in the functional mode, so the hold side at ``ph_ready`` is 244.4 ps optimistic there too. Shift leaves ``scan_in[0]`` to ``[7]`` untimed in the block (see Test). The block's latest changes come 132.5 to 252.7 ps before the model's at ``ph_ready``, ``dsc_ready``, the result port, ``ring_out_*`` and the core scan outputs. At the four gated ports the model's arc is the reset path, which shift holds at 0. At the core scan outputs the latest change moves from ``scan_out[5]`` in the functional mode to ``scan_out[6]`` in shift, and the shift paths were not read. At 100 MHz the setup side has microseconds to spare. Time the shift mode from the netlist and SPEF, or leave the functional mode's hold margins on the receivers.
+
+Some of this was not checked. The paths were read at SS only, and at TT and FF only the startpoints and arrivals of the four gated ports were listed. That the reset register's path never changes a port at a clock edge was read from the RTL and was neither simulated nor proven. Run 8's paths were not read, only its table. No model that carries the early paths has been written or compared. The shift mode was compared at SS only, against the functional model.
 
 Resets
 ------
