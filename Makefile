@@ -43,7 +43,7 @@ PLACE_INPUTS := $(STAMPS)/gplace
 CTS_INPUTS := $(STAMPS)/place flow/backend.mk flow/cts.tcl flow/post_cts.tcl flow/clock_balance.tcl
 GRT_INPUTS := $(STAMPS)/cts flow/route.tcl
 ROUTE_INPUTS := $(STAMPS)/grt
-ECO_INPUTS := $(STAMPS)/route flow/extract.tcl flow/eco.tcl
+ECO_INPUTS := $(STAMPS)/route flow/extract.tcl flow/eco.tcl flow/eco_check.tcl
 FINAL_INPUTS := $(STAMPS)/eco flow/final.tcl
 
 # Rewrite a stamp only when the hash of its inputs changes, so make redoes a
