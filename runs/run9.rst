@@ -346,4 +346,62 @@ Hand-off views
     read back: build/views/pdaf_wsched.gds, cell pdaf_wsched, 451.008 x 114.750 um from (0.000, 0.000), 244 cells, 45 layers
     check_views: PASS
 
-``make compare-model`` was not run on these views.
+``make compare-model`` then ran to its end on these views for the first time, in 12 min 8 s at 4 threads. Its figures and the cause of the model's late earliest change at four gated outputs are in the integration notes, section Timing model against the block.
+
+Run 9c: clock repairs and a router check in the ECO stage
+---------------------------------------------------------
+
+Run 9's three corner-spacing markers and its project clock check failures were all left after routing, so the ECO stage took them on. It now buffers a clock port whose loads see a slow edge, steps the threshold flavour of the earliest or latest leaf driver until each clock's skew is 3 ps inside its limit, and checks the ground of every rerouted net with the router's own checker (``drt::check_drc``) once the held nets are regular again, routing the nets at its markers again for up to three rounds. The flavours of a cell share their pins and outline (the libraries' abstracts differ only in the implant layer), so a swap changes no wire. ``make NUM_CORES=8 eco`` ran on run 9's routed database in a third clone with ``flow/eco.tcl`` of commit d8aa2fe, whose comments differ, then ``make final`` and ``make signoff`` with ``-j 10 --record``. From the stage's report::
+
+    before  setup SS     26.5 ps  FF    255.9 ps   hold SS     16.6 ps  FF     -4.4 ps
+    eco: clk registers at SS 327.3 to 388.9 ps, mean 363.3 ps, skew 61.6 ps, limit 58.8 ps
+    eco: clock port ring_clk drives loads at 94.5 ps, limit 85 ps
+    eco: clock port ring_clk buffered by a BUFx12f at (3.1, 59.7) um
+    eco: clk leaf clk_leaf_285 to BUFx2_ASAP7_75t_R (registers 327.3 to 388.9 ps)
+    eco: clk skew 53.2 ps at SS after 1 leaf flavour swaps
+    eco: 16 new cells, 0 moved or resized, 25 nets to reroute
+    eco: 31 more nets cross the new and moved cells on M1 or M2, rerouted too
+    eco: detailed routing done, 0 router markers                            19.3 min
+    eco: check round 1, 8 boxes over 56 rerouted nets, 3 checker markers, 3 of them on a rerouted net
+    eco: marker round 1, 1 nets rerouted (0 at router markers, 1 at checker markers)
+    eco: check round 2, 1 boxes over 1 rerouted nets, 0 checker markers, 0 of them on a rerouted net
+    eco: 0 router markers and 0 checker markers on rerouted nets left, 9 checker calls
+    after   setup SS     26.5 ps  FF    277.0 ps   hold SS     16.6 ps  FF      3.2 ps
+    eco: 0 slew and capacitance violations after
+
+The stage's own measure of the skew matched the project's clock check on run 9 exactly (327.3 to 388.9 ps, 94.5 ps at the ring clock's wire buffer). One leaf, ``clk_leaf_285``, a ``BUFx2`` of six flops 2 um from its branch buffer, reached its flops 12 ps before any other, and its slower flavour set the skew to 53.2 ps. The stage took 40.0 minutes at 8 threads, 14 of them in the check and the one rerouted net, and the final stage 14 minutes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Final database, extracted
+     - Run 9
+     - Run 9c
+   * - ``clk`` skew over the flops, SS / TT / FF (project check)
+     - 61.6 / 51.3 / 47.1 ps
+     - 53.3 / 46.6 / 44.4 ps
+   * - ``ring_clk`` worst tree pin slew at SS (project check)
+     - 94.5 ps at ``wire16758/A``
+     - 64.9 ps at ``clkbuf_leaf_38_ring_clk/A``
+   * - Worst data-pin slew at SS (sign-off)
+     - 347.7 ps, 18 pins over 320 ps
+     - 295.4 ps, none over
+   * - Setup SS / hold FF (sign-off)
+     - +26.5 / +3.2 ps
+     - +26.5 / +3.2 ps
+   * - Port registers from the mean, ``clk`` at SS (sign-off)
+     - 20.6 ps
+     - 20.7 ps
+   * - Routing check
+     - 3 Corner_Spacing
+     - 5 Corner_Spacing
+
+The whole sign-off run took 72 minutes (routing 4,307 s) and gave FAIL with 22 checks passed. DRC, slack, clocks and electrical failed only on the stale rows of the clone's own ``signoff/pending``, which dated from run 8: the tool reported ``nothing fails under the pending row`` for each, and every item under them passed. Power was 63.8 mW and the IR drop 1.25% on VDD and 1.55% on VSS. Routing failed::
+
+    fail rules/Corner_Spacing/M2: 4 in build/signoff/pdaf_wsched/routing/violations.txt: eco_slew_net22065 and u_corr[3]/_00014_ at 87.160 39.321 um, net47 and u_sched/net16064 at 178.411 1.989 um, u_corr[3]/_08478_ and u_corr[3]/_08481_ at 87.529 35.505 um and 1 more
+    fail rules/Corner_Spacing/M4: 1 in build/signoff/pdaf_wsched/routing/violations.txt: net16420 and u_xbar/net12631 at 160.243 43.044 um
+
+Run 9's three markers came back at the same places, with two more beside the split buffers of the slew repair. The stage's checker had boxes over all of these nets and reported none of them. The same checker, run on the stage's written database in a session of its own over the five nets (``flow/eco_check.tcl`` in a small harness), found all five and no other marker on those nets (4 boxes, 97 s). A likely cause, not confirmed, is that the checker in the routing session reused the router's own view of the design, in which the other nets were still fixed shapes. The check therefore now runs in a child session on a copy of the database written for it (commit 61ed1c9). That version has not yet run through a whole ECO stage, so whether the reroute rounds clear such markers, rather than move them, is not known.
+
+The project checks of ``make signoff`` on run 9c: the clock tree now passes at SS, TT and FF in both modes, with ``clk`` skew 53.3 ps at SS against 58.8 ps and every tree pin within 85 ps. The timing targets (grant loop +330.3 ps setup and +39.0 ps hold at SS, +716.0 and +14.3 ps at FF, 10.9% SLVT), the reset ports, the reset X check, the read latency check and the scan shift simulation (9 chains in 320 s) passed, so ``checks: PASS``. ``make signoff`` took 1 h 45 min with the project checks after the sign-off run, as the clone's Makefile still ran them.
