@@ -106,3 +106,12 @@ One row per run of the flow that decided something. From run 5 on, the slack at 
      -
      -
      - ``run9.rst``, section Run 10 begun
+   * - 9c
+     - ECO stage again on run 9's routed database, with the clock repairs (ring clock buffered at its pin, one leaf flavour swap) and the router's checker in the routing session; final database; whole sign-off run and ``make signoff`` (FAIL: 22 checks passed; routing fails on 5 corner-spacing markers that the checker missed; DRC, slack, clocks and electrical pass under stale pending rows; project checks pass)
+     - +26.5 on extracted parasitics
+     - 0 on extracted parasitics
+     - -4.4 extracted before the ECO, +3.2 after it and in sign-off
+     - 0
+     - 0 router and 0 checker markers in the ECO stage; sign-off DRC 0 under the judged rules; routing check Corner_Spacing 5
+     - 124,905 cells in the final database
+     - ``run9.rst``, section Run 9c
