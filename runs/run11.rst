@@ -47,6 +47,34 @@ Global routing
 
 Global routing left no overflow (22.64% of the resources used, 1,136,514 um). Repair before the hold step inserted 309 buffers on 118 nets for slew and load, and setup ended at +0.3 ps. The hold step at the 15 ps margin inserted 2,424 buffers in 1,983 s. The stage took 59.5 minutes.
 
+Detailed routing
+----------------
+
+Detailed routing ran at 12 threads with nothing else heavy beside it and left no violation after six passes, against seven in run 9. Pin access took 10.5 minutes and the passes 1 h 49 min, with a peak of 46.1 GB (47.2 GB resident for the whole stage)::
+
+    Number of violations = 40917.     (pass 0, 36 min; run 9: 41,154)
+    Number of violations = 5515.      (pass 1, 35 min; run 9: 5,365)
+    Number of violations = 3655.      (pass 2, 22 min; run 9: 3,928)
+    Number of violations = 72.
+    Number of violations = 6.
+    Number of violations = 6.
+    Number of violations = 0.
+    Total wire length = 900896 um.
+    Total number of vias = 1438695.
+
+ECO stage
+---------
+
+The ECO stage ran from commit 384bf0d, to which the clone was moved after detailed routing, with ``make NUM_CORES=12 eco``. No input of an earlier stage differs between the two commits, so make redid only the ECO stage. On the extracted parasitics it found nothing to repair and handed the routed database on unchanged, in 5.7 minutes::
+
+    before  setup SS     30.1 ps  FF    275.5 ps   hold SS     19.6 ps  FF      1.5 ps
+    eco: 0 slew and capacitance violations
+    eco: clk registers at SS 335.5 to 383.1 ps, mean 363.6 ps, skew 47.6 ps, limit 58.8 ps
+    eco: ring_clk registers at SS 409.2 to 432.9 ps, mean 416.0 ps, skew 23.7 ps, limit 250.0 ps
+    eco: no violation at either corner, database unchanged
+
+Hold at FF moved from +15.0 ps at global routing to +1.5 ps on the extraction, a shift of 13.5 ps (run 9: 13.7 ps), and stayed positive. The ring clock's trunk adds about 79 ps to its insertion (mean 416.0 ps at SS against run 9's 337.3 ps by the same measure), as run 10's tree estimate had shown. With no cell added, no net was rerouted, so the routing is the router's own from end to end.
+
 Stage times
 -----------
 
@@ -78,3 +106,12 @@ Stage times
    * - total through global routing
      - 1 h 54 min
      - against 2 h 45 min for the same stages of run 9
+   * - detailed routing
+     - 2 h 3 min
+     - started 13 minutes after global routing, once run 9c's sign-off run had ended
+   * - ECO
+     - 5.7 min
+     - nothing to repair
+   * - final
+     - 14 min
+     -
