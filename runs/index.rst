@@ -115,3 +115,12 @@ One row per run of the flow that decided something. From run 5 on, the slack at 
      - 0 router and 0 checker markers in the ECO stage; sign-off DRC 0 under the judged rules; routing check Corner_Spacing 5
      - 124,905 cells in the final database
      - ``run9.rst``, section Run 9c
+   * - 11
+     - clean clone through global routing (synthesis and placement equal to run 9's bit for bit), leaf ladders with flavour ends, ring clock trunk; detailed routing clean after six passes; ECO stage with nothing to repair; final; ``make signoff`` (FAIL: 26 checks passed; routing fails on 2 M6 spacing markers at the final stage's pad fill; project checks pass); 5 h 1 min of stages
+     - +0.3 at global routing; +30.1 on extracted parasitics and in sign-off
+     - 0
+     - +15.0 at global routing (2,424 hold buffers); +1.5 extracted and in sign-off
+     - 0
+     - 0 router markers after six passes; sign-off DRC 0 under the judged rules; routing check Metal_Spacing M6 2
+     - 124,693 cells in the final database
+     - ``run11.rst``

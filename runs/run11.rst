@@ -1,7 +1,7 @@
 Run 11: a clean run with new ends on the leaf ladders
 =====================================================
 
-Run 11 is ``make`` from a clean clone of commit 89256f8 at ``NUM_CORES=12``, in stages: ``make grt``, then ``make route``, beside run 9c's ECO stage and sign-off run. Against run 9's inputs it changes only the leaf ladders of the clock balance step, which now end in the slower flavour (RVT) of the smallest cell and the faster one (SLVT) of the largest. On run 9's final database a ``BUFx2`` leaf of six flops at the low end of its ladder had set the skew at SS to 61.6 ps.
+Run 11 is ``make`` from a clean clone of commit 89256f8 at ``NUM_CORES=12``, in stages: ``make grt`` and ``make route`` at that commit, then ``make eco``, ``make final`` and ``make signoff`` at commit 384bf0d, beside run 9c's ECO stage and sign-off run. Between the two commits no input of a stage before the ECO stage changed. Against run 9's inputs it changes only the leaf ladders of the clock balance step, which now end in the slower flavour (RVT) of the smallest cell and the faster one (SLVT) of the largest. On run 9's final database a ``BUFx2`` leaf of six flops at the low end of its ladder had set the skew at SS to 61.6 ps.
 
 Synthesis through placement
 ---------------------------
@@ -75,6 +75,20 @@ The ECO stage ran from commit 384bf0d, to which the clone was moved after detail
 
 Hold at FF moved from +15.0 ps at global routing to +1.5 ps on the extraction, a shift of 13.5 ps (run 9: 13.7 ps), and stayed positive. The ring clock's trunk adds about 79 ps to its insertion (mean 416.0 ps at SS against run 9's 337.3 ps by the same measure), as run 10's tree estimate had shown. With no cell added, no net was rerouted, so the routing is the router's own from end to end.
 
+Sign-off
+--------
+
+``make NUM_CORES=12 signoff`` with ``-j 12 --record`` ran the sign-off command and the project checks side by side in 46 min 26 s, with the clone's ``signoff/pending`` emptied first (an open row whose item passes fails its check). Sign-off's verdict::
+
+    SIGNOFF FAIL pdaf_wsched (not signed off): 26 passed; failed: routing; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    fail rules/Metal_Spacing/M6: 2 in build/signoff/pdaf_wsched/routing/violations.txt: VSS and u_corr[5]/_00684_ at 260.538 84.256 um, VSS and u_corr[5]/_00684_ at 266.022 84.256 um
+
+Every other check passed: setup +30.1 ps at SS, hold +1.5 ps at FF, port registers of ``clk`` within 15.6 ps of the mean at SS, the worst register clock pin slew 53.9 ps at TT against 60 ps, the worst data-pin slew 306.7 ps at SS against 320 ps, DRC and LVS clean, IR drop 1.25% on VDD and 1.55% on VSS, 63.4 mW, and the bench on the final netlist with ``FIGURE window_cycles 2052`` for case a. The lock check is not applicable in a clone. The project checks passed (``checks: PASS``): ``clk`` skew 47.6, 42.0 and 42.6 ps at SS, TT and FF, every tree pin within 85 ps (78.2 ps at SS), the grant loop at +326.2 ps setup and +36.1 ps hold at SS and +714.2 and +14.1 ps at FF, 16.4% SLVT, the reset ports, the reset X, reset release and read latency simulations, and the scan shift simulation (9 chains in 267 s).
+
+The two markers lie at the corners of two ``DRCFILL`` boxes on VSS, at 260.553 to 260.607 um and 265.953 to 266.007 um across, 83.936 to 84.224 um up, which the final stage adds after routing to fill the M6 pads of the bank grid's via stacks (run 8's M6.AUX.3 bends). Its comment held that the fill adds only corners inside the area that the router kept clear. Here the router had run ``u_corr[5]/_00684_`` on M6 within spacing of those corners, because it routed beside the unfilled pads. Run 9's routing happened to leave them clear. The fill must therefore be in place before detailed routing, or the signal nets that come within spacing of a new fill box must be routed again after it, which the ECO stage can do with the nets held as it already does. Neither is written yet.
+
+The ECO stage found nothing to repair, so its reroute and checker rounds, including the checker's new child session, did not run on this database.
+
 Stage times
 -----------
 
@@ -113,5 +127,11 @@ Stage times
      - 5.7 min
      - nothing to repair
    * - final
-     - 14 min
+     - 11.1 min
      -
+   * - ``make signoff``
+     - 46.4 min
+     - sign-off at ``-j 12`` and the project checks side by side
+   * - total
+     - 5 h 14 min from the clone to the verdict
+     - 5 h 1 min without the 13 minutes that detailed routing waited for run 9c's sign-off run; the flow aims at five hours
