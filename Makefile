@@ -42,9 +42,9 @@ GPLACE_INPUTS := $(STAMPS)/floorplan flow/scan_stitch.tcl flow/clock_port.tcl
 PLACE_INPUTS := $(STAMPS)/gplace
 CTS_INPUTS := $(STAMPS)/place flow/backend.mk flow/cts.tcl flow/post_cts.tcl flow/clock_balance.tcl
 GRT_INPUTS := $(STAMPS)/cts flow/route.tcl
-ROUTE_INPUTS := $(STAMPS)/grt
+ROUTE_INPUTS := $(STAMPS)/grt flow/pad_fill.tcl
 ECO_INPUTS := $(STAMPS)/route flow/extract.tcl flow/eco.tcl flow/eco_check.tcl
-FINAL_INPUTS := $(STAMPS)/eco flow/final.tcl
+FINAL_INPUTS := $(STAMPS)/eco flow/final.tcl flow/pad_fill.tcl
 
 # Rewrite a stamp only when the hash of its inputs changes, so make redoes a
 # stage on a change of content and never on a change of date alone.

@@ -80,7 +80,7 @@ Power grid
 
 The via arrays between M5 and M8 and between M8 and M9 use cut pitches of 0.078 and 0.114 um, because the default arrays break the via spacing rules on those layers. Over the logic, a stack from M5 to M8 has at most 8 rows of cuts on every level. More rows make M6 pads wider than the deck allows, and a V7 array with more rows than the V6 array below it leaves its end cuts without their enclosure by M7.
 
-The static drop is checked by sign-off with 2 mW taken for each SRAM. A SRAM draws its current through the M5 straps that cross its M4 rails, and a 0.12 um strap 42 um long has about 160 ohms, so these straps must also reach M8 over the SRAM itself. The bank grid joins them to M8 at every crossing by stacks of four rows of cuts. Each stack leaves a pad on M6 that takes about six of its tracks, which costs about 35 of the 656 east-west tracks over each SRAM. pdngen leaves the M6 pad of these stacks as two overlapping rectangles, the 46 x 288 nm top of the M5 to M6 array and the 54 x 266 nm bottom of the M6 to M7 array, which the deck rejects as a bend (M6.AUX.3). Over the logic pdngen adds a fill shape itself. For the 132 stacks over the SRAMs the final stage adds it (``flow/final.tcl``), as the bounding box of both pads, so the fill lies inside the area that the router has already kept clear.
+The static drop is checked by sign-off with 2 mW taken for each SRAM. A SRAM draws its current through the M5 straps that cross its M4 rails, and a 0.12 um strap 42 um long has about 160 ohms, so these straps must also reach M8 over the SRAM itself. The bank grid joins them to M8 at every crossing by stacks of four rows of cuts. Each stack leaves a pad on M6 that takes about six of its tracks, which costs about 35 of the 656 east-west tracks over each SRAM. pdngen leaves the M6 pad of these stacks as two overlapping rectangles, the 46 x 288 nm top of the M5 to M6 array and the 54 x 266 nm bottom of the M6 to M7 array, which the deck rejects as a bend (M6.AUX.3). Over the logic pdngen adds a fill shape itself. For the 132 stacks over the SRAMs the project adds it (``flow/pad_fill.tcl``), as the bounding box of both pads, ahead of detailed routing, so that the router keeps its wires clear of the fill's corners. On run 11 the fill went in only at the final stage, after routing, and sign-off found two M6 spacing markers between a signal wire and the corners of two fill boxes. The final stage runs the fill again and stops if it finds any pad still open.
 
 Clock tree
 ----------

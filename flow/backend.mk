@@ -7,6 +7,10 @@ export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl
+# Fill the M6 pads of the bank grid's via stacks before the router runs, so
+# that it keeps its wires clear of the fill (run 11: two spacing markers with
+# the fill added after routing)
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/pad_fill.tcl
 
 # Bound detailed routing. In run 6 the markers stopped falling after the
 # seventh pass, and each further pass took about four minutes.
