@@ -3,7 +3,7 @@ Integration notes
 
 ``pdaf_wsched`` is delivered as one hard macro for ASAP7, placed once in the camera processor between the image front end and the subject-detection engine. This page gives what you need to place it, connect its supplies and signals, time it at the chip level and test it. Port functions and formats are in the interface page, and the reset and clock behaviour behind them in the specification.
 
-Every figure below names the run that produced it. Most come from run 8 (see the run 8 record). Run 9 replaced run 8's clock tree, and the clock arrivals of its final database and the comparison of its timing models with the block are given as run 9's. All of them will be refreshed from the closing run. Run 8 is not signed off. Sign-off's verdict was FAIL, with DRC, hold at FF, clock and slew items open, and ``signoff/pending`` lists them.
+Every figure below names the run that produced it. Most come from run 12, the closing run of release 1.0, which is ``make NUM_CORES=12 signoff`` from a clean clone of commit ce6b6a9, with ``make views`` and ``make compare-model`` run on its final database beside the sign-off. Where run 12 gives no figure, the figure of run 8 or run 9 stays with its run's name, and the text says that it was not refreshed. Run 12 is signed off. Sign-off's verdict was ``SIGNOFF PASS pdaf_wsched: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``, and the project's own checks passed.
 
 Views
 -----
@@ -37,22 +37,23 @@ The platform's extraction rules have one model and no corners. The three SPEF fi
 
 The constraints source the sign-off tool's ``sdc.tcl`` for ``at_mean_arrival``. Inside the block this makes every port budget count from the mean clock arrival at the registers. With the timing model, which has no registers, the budgets count from the clock pin instead, so the block's SDC gives no meaningful slack on the model. Use your own chip constraints with the model.
 
-The read-back loads the abstract and both netlists into OpenROAD with the kit's LEFs, each timing model with each mode's constraints into OpenSTA, the slow SPEF with the netlist into OpenSTA, and the GDS into KLayout. It fails on a missing or empty view, on a nonzero exit or an error line of any tool, on a constraint that names a port the model lacks, and on SPEF files that differ. It reported on run 8 (``check_views: PASS``)::
+The read-back loads the abstract and both netlists into OpenROAD with the kit's LEFs, each timing model with each mode's constraints into OpenSTA, the slow SPEF with the netlist into OpenSTA, and the GDS into KLayout. It fails on a missing or empty view, on a nonzero exit or an error line of any tool, on a constraint that names a port the model lacks, and on SPEF files that differ. On run 12, ``make NUM_CORES=3 views`` built the views in 13 min 36 s and the read-back reported ``check_views: PASS``::
 
     read back: abstract 451.008 x 114.750 um, 277 pins, 13 obstruction shapes
-    read back: pdaf_wsched.v, 130158 instances, 128932 nets, 275 ports
-    read back: pdaf_wsched_power.v, 321156 instances, 128934 nets, 277 ports
-    read back: pdaf_wsched_slow.spef on pdaf_wsched.v, 128941 nets
-    read back: build/views/pdaf_wsched.gds, cell pdaf_wsched, 451.008 x 114.750 um from (0.000, 0.000), 250 cells, 45 layers
+    read back: pdaf_wsched.v, 124701 instances, 125352 nets, 275 ports
+    read back: pdaf_wsched_power.v, 317035 instances, 125354 nets, 277 ports
+    read back: pdaf_wsched_slow.spef on pdaf_wsched.v, 125361 nets
+    read back: build/views/pdaf_wsched.gds, cell pdaf_wsched, 451.008 x 114.750 um from (0.000, 0.000), 246 cells, 45 layers
+    read back: empty cells fakeram_256x64
 
-The views of run 9's final database were built and read back the same way, with ``check_views: PASS`` (see the run 9 record). With the abstract cut to its first 20,000 bytes, the same step stopped on ``[ERROR ODB-0292]`` and ``make check-views`` exited with status 2.
+The read-back was also shown to fail on a damaged view. With run 9's abstract cut to its first 20,000 bytes, the same step stopped on ``[ERROR ODB-0292]`` and ``make check-views`` exited with status 2. That test was not repeated on run 12.
 
 Placement
 ---------
 
 The macro is a strip four times as long as it is tall. Place it in R0, with its long edges east-west, the image front end to the north and the subject-detection engine to the south. The outline is 451.008 x 114.750 um, fixed at RTL freeze. The block keeps its own cells 1.08 um inside the outline, so the outline can abut its neighbours.
 
-Signal pins are 0.024 um wide, reach 0.24 um into the outline and stand 1.152 um apart. They lie on M5 at the north and south edges and on M4 at the east and west edges. The positions below are the pins' lower coordinates along their edge, read back from run 8's abstract:
+Signal pins are 0.024 um wide, reach 0.24 um into the outline and stand 1.152 um apart (run 8's abstract). They lie on M5 at the north and south edges and on M4 at the east and west edges. The positions below are the pins' lower coordinates along their edge, read back from run 12's abstract, and they are the same as run 8's:
 
 .. list-table::
    :header-rows: 1
@@ -104,7 +105,7 @@ The abstract obstructs M1 to M7 over the whole outline, so no chip wiring can cr
 Power
 -----
 
-The block has one supply pair, ``VDD`` and ``VSS``, at the kit's 0.7 V. Its pins are the straps of its own grid, all 1.6 um wide, read back from run 8's abstract:
+The block has one supply pair, ``VDD`` and ``VSS``, at the kit's 0.7 V. Its pins are the straps of its own grid, all 1.6 um wide. The counts, layers and positions below were read back from run 12's abstract, and the extents along the straps from run 8's, which were not read again:
 
 .. list-table::
    :header-rows: 1
@@ -133,9 +134,9 @@ The block has one supply pair, ``VDD`` and ``VSS``, at the kit's 0.7 V. Its pins
 
 Connect every M9 strap of both nets. The block's drop figures take each M9 pin shape as an ideal source along its whole length, so the chip grid should meet the straps along their length, for example with M9 straps of its own on the same 16.2 um pitch over the macro, and not at one end only. The M8 straps connect to M9 inside the block and need no chip connection of their own.
 
-Sign-off's power check ran the bench's workload on run 8's final netlist at TT (26.2 us, ``clk`` at 1.176 ns and ``ring_clk`` at 5 ns) and gave 68.5 mW. Of this, 35.8 mW is in the eight SRAMs, 13.1 mW in the clock tree, 13.2 mW in the registers and 6.5 mW in the logic, and 1.35 mW of the total is leakage. The SRAM figure rests on the kit's abstract model and is an estimate.
+Sign-off's power check ran the bench's workload on run 12's final netlist at TT (26.2 us, ``clk`` at 1.176 ns and ``ring_clk`` at 5 ns) and gave 63.4 mW. Of this, 35.8 mW is in the eight SRAMs, 8.0 mW in the clock tree, 13.4 mW in the registers and 6.3 mW in the logic, and 1.34 mW of the total is leakage. The SRAM figure rests on the kit's abstract model and is an estimate.
 
-The static drop was computed with each SRAM taken at 2 mW, with the supply held ideal at the block's M9 pins. Run 8 gave:
+The static drop was computed with each SRAM taken at 2 mW, with the supply held ideal at the block's M9 pins. Run 12 gave:
 
 .. list-table::
    :header-rows: 1
@@ -146,9 +147,9 @@ The static drop was computed with each SRAM taken at 2 mW, with the supply held 
      - Share of 0.7 V
      - Left of the 2% per rail for the chip grid
    * - ``VDD``
-     - 8.71 mV
-     - 1.24%
-     - 0.76% (5.3 mV)
+     - 8.72 mV
+     - 1.25%
+     - 0.75% (5.3 mV)
    * - ``VSS``
      - 10.8 mV
      - 1.55%
@@ -163,87 +164,71 @@ Clocks
 
 Each model carries the block's insertion delay as its ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, and its setup, hold and clock-to-output arcs include it. Time the macro with propagated clocks. With an ideal clock OpenSTA takes the macro's registers as clocked at the edge itself and moves every arc of the model back by the insertion delay.
 
-To balance your tree against the macro, use the clock arrival inside the block. These are run 8's figures, all from its final database with extracted parasitics, and run 9's tree will change them:
+To balance your tree against the macro, use the clock arrival inside the block. These are run 12's figures, all from its final database with extracted parasitics. The first two rows are the insertion delays that run 12's timing models carry for a rising edge at the clock pin. The next three come from the project's clock check, which takes the midpoint of early and late arrival with the constraints' derates over the 18,892 core registers and the 391 ring registers. The last is sign-off's mean, which is the reference for the port budgets.
 
 .. list-table::
    :header-rows: 1
    :widths: 22 13 13 13 13 13 13
 
-   * - Figure (ps)
+   * - Figure (ps), run 12
      - ``clk`` SS
      - ``clk`` TT
      - ``clk`` FF
      - ``ring_clk`` SS
      - ``ring_clk`` TT
      - ``ring_clk`` FF
-   * - Earliest register, model's ``min_clock_tree_path``
-     - 288.6
-     - 220.2
-     - 181.8
-     - 254.9
-     - 199.7
-     - 169.0
-   * - Latest register, model's ``max_clock_tree_path``
-     - 481.7
-     - 372.0
-     - 311.0
-     - 287.7
-     - 225.0
-     - 190.1
+   * - Model's ``min_clock_tree_path``
+     - 293.1
+     - 221.2
+     - 180.6
+     - 362.6
+     - 278.8
+     - 230.9
+   * - Model's ``max_clock_tree_path``
+     - 350.5
+     - 269.8
+     - 227.7
+     - 397.0
+     - 306.9
+     - 255.7
+   * - Earliest register, clock check
+     - 335.5
+     - 251.1
+     - 203.1
+     - 409.2
+     - 312.1
+     - 256.6
+   * - Mean over the registers, clock check
+     - 363.9
+     - 273.5
+     - 222.4
+     - 416.0
+     - 317.6
+     - 261.6
+   * - Latest register, clock check
+     - 383.8
+     - 293.8
+     - 246.3
+     - 432.9
+     - 332.8
+     - 275.9
    * - Mean over the registers, sign-off
-     - 373.9
-     - 282.6
-     - 231.5
-     - 315.2
-     - 236.9
-     - 194.3
-
-The model's figures come from one OpenROAD session per corner. The mean is sign-off's reference for the port budgets, and sign-off found the port registers of ``clk`` up to 89.4 ps from it at SS (3 of 322 over its 58.8 ps limit).
-
-Run 9 replaced the clock tree. Its final database gives these arrivals, from the project's clock check (the midpoint of early and late arrival with the constraints' derates, over the 18,892 core registers and the 391 ring registers) and from sign-off's mean:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 13 13 13 13 13 13
-
-   * - Figure (ps), run 9
-     - ``clk`` SS
-     - ``clk`` TT
-     - ``clk`` FF
-     - ``ring_clk`` SS
-     - ``ring_clk`` TT
-     - ``ring_clk`` FF
-   * - Earliest register
-     - 327.3
-     - 246.5
-     - 200.7
-     - 329.6
-     - 248.0
-     - 202.7
-   * - Latest register
-     - 388.9
-     - 297.8
-     - 247.8
-     - 353.8
-     - 269.1
-     - 222.3
-   * - Mean over the registers, sign-off
-     - 336.5
+     - 337.3
      - 254.1
-     - 207.6
-     - 316.8
-     - 238.9
-     - 195.9
+     - 207.2
+     - 389.0
+     - 297.5
+     - 245.4
 
-The two measures differ, so for ``ring_clk`` sign-off's mean lies below the check's earliest register. Balance your tree against sign-off's mean, which the port budgets use. On run 9 sign-off found every port register of ``clk`` within 20.6 ps of the mean at SS, 16.3 ps at TT and 13.8 ps at FF. Run 10 adds a trunk to ``ring_clk``, which moves its arrivals about 70 ps later.
+The model's figures come from one OpenROAD session per corner, without derates and without the driving cell at the clock pin. They lie 33.3 to 46.6 ps below the check's earliest and latest registers at SS, and the cause of this difference was not examined. The check gives a ``clk`` skew of 48.3, 42.7 and 43.2 ps at SS, TT and FF against its 58.8 ps limit, and a ``ring_clk`` skew of 23.7, 20.8 and 19.3 ps. The two measures differ, so for ``ring_clk`` sign-off's mean lies below the check's earliest register. Balance your tree against sign-off's mean, which the port budgets use. On run 12 sign-off found every port register of ``clk`` within 16.0 ps of the mean at SS, 15.8 ps at TT and 16.5 ps at FF, against its 58.8 ps limit, and every port register of ``ring_clk`` within 15.7 ps.
 
-``make compare-model`` also measures the clock arrival at the port registers alone, that is the registers that an input port reaches and those that drive an output port (322 on ``clk`` and 36 on ``ring_clk``). Its figures are late and early arrivals with the constraints' 5% derates and with the driving cell at the clock pin, so they are a third measure beside the two above. Run 9 gave:
+``make compare-model`` also measures the clock arrival at the port registers alone, that is the registers that an input port reaches and those that drive an output port (322 on ``clk`` and 36 on ``ring_clk``). Its figures are late and early arrivals with the constraints' 5% derates and with the driving cell at the clock pin, so they are a third measure beside the two above. Run 12 gave:
 
 .. list-table::
    :header-rows: 1
    :widths: 22 13 13 13 13 13 13
 
-   * - Port registers (ps), run 9
+   * - Port registers (ps), run 12
      - ``clk`` SS
      - ``clk`` TT
      - ``clk`` FF
@@ -251,47 +236,47 @@ The two measures differ, so for ``ring_clk`` sign-off's mean lies below the chec
      - ``ring_clk`` TT
      - ``ring_clk`` FF
    * - Late arrival, earliest register
-     - 341.0
-     - 255.9
-     - 207.9
-     - 331.0
-     - 249.4
-     - 204.4
+     - 345.5
+     - 260.1
+     - 211.6
+     - 410.5
+     - 313.5
+     - 258.1
    * - Late arrival, mean
-     - 362.3
-     - 272.3
-     - 221.4
-     - 343.4
-     - 259.6
-     - 213.4
+     - 362.9
+     - 272.0
+     - 220.5
+     - 421.9
+     - 322.9
+     - 266.5
    * - Late arrival, latest register
-     - 383.7
-     - 288.3
-     - 233.9
-     - 353.2
-     - 268.5
-     - 221.6
+     - 380.4
+     - 291.5
+     - 241.3
+     - 432.3
+     - 332.2
+     - 275.2
    * - Early arrival, earliest register
-     - 290.8
-     - 219.7
-     - 179.6
-     - 290.8
-     - 219.8
-     - 180.3
+     - 297.1
+     - 224.7
+     - 183.6
+     - 357.3
+     - 274.0
+     - 226.4
    * - Early arrival, mean
-     - 309.3
-     - 233.8
-     - 191.2
-     - 301.8
-     - 228.6
-     - 188.1
+     - 310.0
+     - 233.7
+     - 190.7
+     - 367.3
+     - 282.1
+     - 233.6
    * - Early arrival, latest register
-     - 329.6
-     - 248.7
-     - 202.4
-     - 311.0
-     - 237.0
-     - 195.9
+     - 323.2
+     - 248.2
+     - 206.1
+     - 377.0
+     - 290.9
+     - 241.8
 
 Port timing
 -----------
@@ -323,7 +308,7 @@ The result port crosses the die to the lens-control processor, so it has the lar
 Timing model against the block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make compare-model`` times each port path twice, once in the block on its final database with the extracted SPEF and once through the timing model in OpenSTA, both with the same constraints and propagated clocks. On run 9 it ran to its end for the functional mode at SS, TT and FF and for scan shift at SS. To take the block's reference at the mean register arrival out of the comparison, every figure is a time from the clock edge at the clock pin: for an input the latest arrival that meets setup and the earliest that meets hold, for an output its latest and earliest change. Each row gives the worst port of its group. A positive difference means that the model allows a later input or gives a later output than the block. All figures are in ps and come from run 9, first at SS in both modes:
+``make compare-model`` times each port path twice, once in the block on its final database with the extracted SPEF and once through the timing model in OpenSTA, both with the same constraints and propagated clocks. On run 12 it ran to its end for the functional mode at SS, TT and FF and for scan shift at SS, and exited with status 0. To take the block's reference at the mean register arrival out of the comparison, every figure is a time from the clock edge at the clock pin: for an input the latest arrival that meets setup and the earliest that meets hold, for an output its latest and earliest change. Each row gives the worst port of its group. A positive difference means that the model allows a later input or gives a later output than the block. All figures are in ps and come from run 12, first at SS in both modes:
 
 .. list-table::
    :header-rows: 1
@@ -338,172 +323,172 @@ Timing model against the block
      - Model less block, func / shift
    * - ``ph_*`` inputs
      - setup
-     - 1,212.5
-     - 1,240.6
-     - 10,036.5
-     - 10,064.6
-     - +28.1 / +28.1
+     - 1,209.4
+     - 1,236.5
+     - 10,033.4
+     - 10,060.5
+     - +27.1 / +27.1
    * -
      - hold
-     - 263.4
-     - 236.7
-     - 263.4
-     - 236.7
+     - 265.2
+     - 238.5
+     - 265.2
+     - 238.5
      - -26.7 / -26.7
    * - ``dsc_*`` inputs
      - setup
-     - 923.7
-     - 963.5
-     - 9,747.7
-     - 9,787.5
+     - 936.0
+     - 975.8
+     - 9,760.0
+     - 9,799.8
      - +39.8 / +39.8
    * -
      - hold
-     - 270.7
-     - 244.9
-     - 270.7
-     - 244.9
-     - -25.8 / -25.8
+     - 268.0
+     - 248.1
+     - 268.0
+     - 248.1
+     - -19.9 / -19.9
    * - ``res_ready``
      - setup
-     - 1,179.3
-     - 1,207.8
-     - 10,003.3
-     - 10,031.8
-     - +28.5 / +28.5
+     - 1,141.7
+     - 1,171.6
+     - 9,965.7
+     - 9,995.6
+     - +29.9 / +29.9
    * -
      - hold
-     - 251.2
-     - 225.7
-     - 251.2
-     - 225.7
-     - -25.5 / -25.5
+     - 252.2
+     - 226.9
+     - 252.2
+     - 226.9
+     - -25.3 / -25.3
    * - ``ring_in_*``
      - setup
-     - 4,890.3
-     - 4,924.3
-     - 9,890.3
-     - 9,924.3
-     - +34.0 / +34.0
+     - 4,964.6
+     - 5,004.6
+     - 9,964.6
+     - 10,004.6
+     - +40.0 / +40.0
    * -
      - hold
-     - 184.6
-     - 159.8
-     - 184.6
-     - 159.8
-     - -24.8 / -24.8
+     - 263.1
+     - 231.9
+     - 263.1
+     - 231.9
+     - -31.2 / -31.2
    * - ``scan_in[0]`` to ``[7]``
      - setup
-     - 1,260.1
-     - 1,286.2
+     - 1,264.4
+     - 1,288.4
      - none
-     - 10,110.2
-     - +26.1 / -
+     - 10,112.4
+     - +24.0 / -
    * -
      - hold
-     - 267.2
-     - 246.5
+     - 268.8
+     - 247.8
      - none
-     - 246.5
-     - -20.7 / -
+     - 247.8
+     - -21.0 / -
    * - ``scan_in[8]``
      - setup
-     - 5,026.0
-     - 5,053.8
-     - 10,026.0
-     - 10,053.8
-     - +27.8 / +27.8
+     - 5,079.1
+     - 5,113.4
+     - 10,079.1
+     - 10,113.4
+     - +34.3 / +34.3
    * -
      - hold
-     - 163.2
-     - 139.6
-     - 163.2
-     - 139.6
-     - -23.6 / -23.6
+     - 234.8
+     - 204.7
+     - 234.8
+     - 204.7
+     - -30.1 / -30.1
    * - ``ph_ready``
      - latest
-     - 791.6
-     - 784.6
-     - 531.9
-     - 784.6
-     - -7.0 / +252.7
+     - 798.6
+     - 791.7
+     - 528.1
+     - 791.7
+     - -6.9 / +263.6
    * -
      - earliest
-     - 454.0
-     - 698.4
-     - 454.0
-     - 698.4
-     - +244.4 / +244.4
+     - 448.1
+     - 703.7
+     - 448.1
+     - 703.7
+     - +255.6 / +255.6
    * - ``dsc_ready``
      - latest
-     - 786.6
-     - 779.6
-     - 632.0
-     - 779.6
-     - -7.0 / +147.6
+     - 795.9
+     - 788.9
+     - 647.5
+     - 788.9
+     - -7.0 / +141.4
    * -
      - earliest
-     - 530.7
-     - 685.6
-     - 530.7
-     - 685.6
-     - +154.9 / +154.9
+     - 548.8
+     - 694.7
+     - 548.8
+     - 694.7
+     - +145.9 / +145.9
    * - ``res_valid``, ``res_data``
      - latest
-     - 790.0
-     - 782.5
-     - 568.7
-     - 782.5
-     - -7.5 / +213.8
+     - 789.6
+     - 782.1
+     - 567.0
+     - 782.1
+     - -7.5 / +215.1
    * -
      - earliest
-     - 423.7
-     - 441.3
-     - 423.7
-     - 441.3
-     - +17.6 / +17.6
+     - 422.7
+     - 439.6
+     - 422.7
+     - 439.6
+     - +16.9 / +16.9
    * - ``ring_out_*``
      - latest
-     - 645.7
-     - 636.7
-     - 504.2
-     - 636.7
-     - -9.0 / +132.5
+     - 695.6
+     - 685.8
+     - 582.5
+     - 685.8
+     - -9.8 / +103.3
    * -
      - earliest
-     - 405.8
-     - 413.9
-     - 405.8
-     - 413.9
-     - +8.1 / +8.1
+     - 470.6
+     - 483.4
+     - 470.6
+     - 483.4
+     - +12.8 / +12.8
    * - ``scan_out[0]`` to ``[7]``
      - latest
-     - 823.6
-     - 816.5
-     - 638.4
-     - 816.5
-     - -7.1 / +178.1
+     - 824.5
+     - 817.3
+     - 649.7
+     - 817.3
+     - -7.2 / +167.6
    * -
      - earliest
-     - 490.6
-     - 509.3
-     - 490.6
-     - 509.3
-     - +18.7 / +18.7
+     - 495.3
+     - 512.6
+     - 495.3
+     - 512.6
+     - +17.3 / +17.3
    * - ``scan_out[8]``
      - latest
-     - 856.5
-     - 850.2
-     - 856.5
-     - 850.2
-     - -6.3 / -6.3
+     - 932.4
+     - 925.2
+     - 932.4
+     - 925.2
+     - -7.2 / -7.2
    * -
      - earliest
-     - 748.9
-     - 762.5
-     - 748.9
-     - 762.5
-     - +13.6 / +13.6
+     - 811.7
+     - 830.0
+     - 811.7
+     - 830.0
+     - +18.3 / +18.3
 
 The functional mode at TT and FF:
 
@@ -521,202 +506,202 @@ The functional mode at TT and FF:
      - Model less block, FF
    * - ``ph_*`` inputs
      - setup
-     - 1,209.8
-     - 1,230.5
-     - +20.7
-     - 1,204.5
-     - 1,220.5
-     - +16.0
+     - 1,207.0
+     - 1,226.4
+     - +19.4
+     - 1,201.4
+     - 1,218.2
+     - +16.8
    * -
      - hold
-     - 213.3
-     - 194.4
-     - -18.9
-     - 185.8
-     - 171.6
-     - -14.2
+     - 213.1
+     - 194.0
+     - -19.1
+     - 183.7
+     - 169.4
+     - -14.3
    * - ``dsc_*`` inputs
      - setup
-     - 1,011.0
-     - 1,039.5
-     - +28.5
-     - 1,051.4
-     - 1,074.2
-     - +22.8
+     - 1,016.4
+     - 1,044.8
+     - +28.4
+     - 1,053.8
+     - 1,076.5
+     - +22.7
    * -
      - hold
-     - 217.3
-     - 198.8
-     - -18.5
-     - 185.1
-     - 171.0
-     - -14.1
+     - 213.6
+     - 196.8
+     - -16.8
+     - 181.9
+     - 168.6
+     - -13.3
    * - ``res_ready``
      - setup
-     - 1,180.6
-     - 1,201.7
-     - +21.1
-     - 1,178.3
-     - 1,195.3
-     - +17.0
+     - 1,153.6
+     - 1,175.6
+     - +22.0
+     - 1,156.7
+     - 1,174.5
+     - +17.8
    * -
      - hold
-     - 201.2
-     - 183.1
-     - -18.1
-     - 172.2
-     - 158.4
-     - -13.8
+     - 200.8
+     - 182.9
+     - -17.9
+     - 171.5
+     - 157.8
+     - -13.7
    * - ``ring_in_*``
      - setup
-     - 4,921.0
-     - 4,947.7
-     - +26.7
-     - 4,929.2
-     - 4,951.3
-     - +22.1
+     - 4,979.6
+     - 5,008.4
+     - +28.8
+     - 4,978.5
+     - 5,001.5
+     - +23.0
    * -
      - hold
-     - 141.0
-     - 124.9
-     - -16.1
-     - 120.9
-     - 108.5
-     - -12.4
+     - 203.0
+     - 179.9
+     - -23.1
+     - 172.5
+     - 153.8
+     - -18.7
    * - ``scan_in[0]`` to ``[7]``
      - setup
-     - 1,236.4
-     - 1,255.0
-     - +18.6
-     - 1,218.1
-     - 1,232.5
-     - +14.4
+     - 1,244.2
+     - 1,261.8
+     - +17.6
+     - 1,223.8
+     - 1,237.6
+     - +13.8
    * -
      - hold
-     - 208.8
-     - 193.7
-     - -15.1
-     - 179.6
-     - 166.8
-     - -12.8
+     - 211.5
+     - 195.3
+     - -16.2
+     - 179.9
+     - 167.4
+     - -12.5
    * - ``scan_in[8]``
      - setup
-     - 5,014.8
-     - 5,037.4
-     - +22.6
-     - 5,007.2
-     - 5,026.3
-     - +19.1
+     - 5,059.0
+     - 5,084.1
+     - +25.1
+     - 5,044.6
+     - 5,064.8
+     - +20.2
    * -
      - hold
-     - 128.0
-     - 111.9
-     - -16.1
-     - 108.5
-     - 95.7
-     - -12.8
+     - 182.4
+     - 159.2
+     - -23.2
+     - 154.5
+     - 135.1
+     - -19.4
    * - ``ph_ready``
      - latest
-     - 571.1
-     - 566.8
+     - 578.6
+     - 574.3
      - -4.3
-     - 444.9
-     - 442.2
+     - 453.4
+     - 450.7
      - -2.7
    * -
      - earliest
-     - 336.4
-     - 507.7
-     - +171.3
-     - 269.5
-     - 397.6
-     - +128.1
+     - 330.2
+     - 512.3
+     - +182.1
+     - 263.4
+     - 403.2
+     - +139.8
    * - ``dsc_ready``
      - latest
-     - 565.0
-     - 560.7
-     - -4.3
-     - 438.9
-     - 436.1
+     - 576.1
+     - 571.7
+     - -4.4
+     - 450.9
+     - 448.1
      - -2.8
    * -
      - earliest
-     - 394.5
-     - 497.0
-     - +102.5
-     - 314.0
-     - 387.6
-     - +73.6
+     - 406.1
+     - 505.2
+     - +99.1
+     - 323.4
+     - 396.8
+     - +73.4
    * - ``res_valid``, ``res_data``
      - latest
-     - 568.5
-     - 563.6
-     - -4.9
-     - 442.0
-     - 438.7
+     - 568.7
+     - 563.9
+     - -4.8
+     - 443.0
+     - 439.7
      - -3.3
    * -
      - earliest
-     - 312.8
-     - 324.9
-     - +12.1
-     - 250.0
-     - 258.3
-     - +8.3
+     - 311.2
+     - 322.8
+     - +11.6
+     - 247.9
+     - 256.0
+     - +8.1
    * - ``ring_out_*``
      - latest
-     - 475.4
-     - 470.8
-     - -4.6
-     - 381.5
-     - 378.3
-     - -3.2
+     - 519.7
+     - 512.2
+     - -7.5
+     - 419.6
+     - 413.4
+     - -6.2
    * -
      - earliest
-     - 302.0
-     - 310.3
-     - +8.3
-     - 242.9
-     - 250.5
-     - +7.6
+     - 354.8
+     - 364.3
+     - +9.5
+     - 288.0
+     - 295.2
+     - +7.2
    * - ``scan_out[0]`` to ``[7]``
      - latest
-     - 602.6
-     - 598.1
-     - -4.5
-     - 475.7
-     - 472.8
+     - 603.8
+     - 599.4
+     - -4.4
+     - 477.6
+     - 474.7
      - -2.9
    * -
      - earliest
-     - 359.9
-     - 372.4
-     - +12.5
-     - 285.1
-     - 294.1
-     - +9.0
+     - 365.2
+     - 377.2
+     - +12.0
+     - 290.3
+     - 299.1
+     - +8.8
    * - ``scan_out[8]``
      - latest
-     - 624.9
-     - 623.4
-     - -1.5
-     - 494.1
-     - 494.4
-     - +0.3
+     - 687.4
+     - 682.9
+     - -4.5
+     - 547.0
+     - 544.1
+     - -2.9
    * -
      - earliest
-     - 544.4
-     - 556.0
-     - +11.6
-     - 429.7
-     - 439.4
-     - +9.7
+     - 596.9
+     - 609.5
+     - +12.6
+     - 475.0
+     - 484.4
+     - +9.4
 
-At the inputs the model is optimistic at every corner. At SS it lets inputs arrive 26.1 to 39.8 ps later and change 20.7 to 26.7 ps earlier than the block allows, at TT 18.6 to 28.5 ps later and 15.1 to 18.9 ps earlier, and at FF 14.4 to 22.8 ps later and 12.4 to 14.2 ps earlier. ``write_timing_model`` sets the constraints' derates aside while it writes the model, so its setup and hold arcs carry none of the block's 5% on-chip variation, and 5% of the insertion delay and data paths involved is about the size of these differences.
+At the inputs the model is optimistic at every corner. On run 12 it lets inputs arrive 24.0 to 40.0 ps later and change 19.9 to 31.2 ps earlier than the block allows at SS, 17.6 to 28.8 ps later and 16.2 to 23.2 ps earlier at TT, and 13.8 to 23.0 ps later and 12.5 to 19.4 ps earlier at FF. ``write_timing_model`` sets the constraints' derates aside while it writes the model, so its setup and hold arcs carry none of the block's 5% on-chip variation, and 5% of the insertion delay and data paths involved is about the size of these differences.
 
-At the outputs the model's latest change comes 6.3 to 9.0 ps before the block's at SS per group, up to 4.9 ps before at TT and within 3.3 ps at FF. The model is written without the driving cell, that is with an edge of no slew at ``clk``. In the block the constraints' ``BUFx2_ASAP7_75t_R`` gives the pin a 23 ps edge at SS, which slows the first trunk buffer (``clk_trunk_root`` takes 22.5 ps instead of 15.8 ps on the late path to ``ph_ready``). The model's chip session adds the driving cell's own delay at the macro's clock pin, but not this.
+At the outputs the model's latest change comes before the block's, per group by 6.9 to 9.8 ps at SS, 4.3 to 7.5 ps at TT and 2.7 to 6.2 ps at FF on run 12. The ``ring_out_*`` group shows the largest difference at every corner, and its paths were not read. The model is written without the driving cell, that is with an edge of no slew at ``clk``. In the block the constraints' ``BUFx2_ASAP7_75t_R`` gives the pin a 23 ps edge at SS, which slows the first trunk buffer (on run 9, ``clk_trunk_root`` took 22.5 ps instead of 15.8 ps on the late path to ``ph_ready``). The model's chip session adds the driving cell's own delay at the macro's clock pin, but not this.
 
-``write_timing_model`` gives each clocked output a single arc per edge, taken from the latest arrival over all of the output's startpoints. The chip timer uses that arc for the early check as well and derates it by 0.95. At 89 of the 93 outputs the earliest and the latest change come from the same register, and there the model's earliest change is 7.5 to 22.3 ps later than the block's at SS, port by port, and 7.6 to 12.5 ps later per group at TT and FF.
+``write_timing_model`` gives each clocked output a single arc per edge, taken from the latest arrival over all of the output's startpoints. The chip timer uses that arc for the early check as well and derates it by 0.95. At 89 of the 93 outputs the earliest and the latest change come from the same register (read on run 9). There the model's earliest change is later than the block's, per group by 12.8 to 18.3 ps at SS and by 7.2 to 12.6 ps at TT and FF on run 12. Run 12 was not compared port by port, and run 9's port-by-port range at SS, 7.5 to 22.3 ps, was not refreshed.
 
 Four outputs have two startpoints: ``ph_ready``, ``dsc_ready`` and ``res_valid`` are each their own register ANDed with the inverted core reset (``ph_ready = ph_ready_raw & ~rst``), and ``ring_out_valid`` likewise with the ring reset. Their earliest change comes from their own register, but their latest comes from the reset register of the synchronizer, whose output is buffered out to every gated port. These are run 9's two paths to ``ph_ready`` at SS in the functional mode, from the block:
 
@@ -739,7 +724,9 @@ Four outputs have two startpoints: ``ph_ready``, ``dsc_ready`` and ``res_valid``
          1    1.1   15.8   35.4  756.7 v _11_/Y (AND2x2_ASAP7_75t_SL)
                     27.7    0.5  791.6 v ph_ready (out)
 
-The model's ``ph_ready`` arc is the second path. At the port's load it gives 726.4 ps rising and 738.6 ps falling, and the block, timed as the model is written (without derates and without the clock pin's driving cell), reaches ``ph_ready`` through the reset register at 726.2 and 738.4 ps. The earliest arrival through ``ph_ready_raw``, 465.1 ps on the same terms, is in no arc. The model's earliest change of 698.4 ps is the rising arc derated by 0.95, plus 8.2 ps for the driving cell at its clock pin. A model written again from run 9's database in the same way has the same ``ph_ready`` and ``dsc_ready`` arcs, so the view is what the tool writes from these constraints. The difference comes from the startpoint that the arc was built from, not from the derates, the case analysis or the missing driving cell. The block's figures are the right ones. At SS in the functional mode, port by port:
+The model's ``ph_ready`` arc is the second path. On run 9, at the port's load it gave 726.4 ps rising and 738.6 ps falling, and the block, timed as the model is written (without derates and without the clock pin's driving cell), reached ``ph_ready`` through the reset register at 726.2 and 738.4 ps. The earliest arrival through ``ph_ready_raw``, 465.1 ps on the same terms, is in no arc. The model's earliest change of 698.4 ps was the rising arc derated by 0.95, plus 8.2 ps for the driving cell at its clock pin. A model written again from run 9's database in the same way had the same ``ph_ready`` and ``dsc_ready`` arcs, so the view is what the tool writes from these constraints. The difference comes from the startpoint that the arc was built from, not from the derates, the case analysis or the missing driving cell. The block's figures are the right ones. These paths and arcs were not read again on run 12.
+
+Run 12 shows the same pattern. At all four ports the model's latest change in the functional mode lies 6.9 to 9.8 ps before the block's, as at the other outputs. In scan shift, which holds the reset at 0, the block's latest change falls by 113.1 to 270.5 ps and the model's stays where it was. The model's earliest change at ``ph_ready`` and ``dsc_ready`` is 73.4 to 255.6 ps later than the block's at the three corners. At SS, port by port, run 12 gave:
 
 .. list-table::
    :header-rows: 1
@@ -749,39 +736,39 @@ The model's ``ph_ready`` arc is the second path. At the port's load it gives 726
      - Earliest, block
      - Earliest, model
      - Model less block
-     - Latest, block, own register
-     - Latest, block, reset register
+     - Latest, block, func
+     - Latest, block, shift
      - Latest, model
    * - ``ph_ready``
-     - 454.0
-     - 698.4
-     - +244.4
-     - 531.9
-     - 791.6
-     - 784.6
+     - 448.1
+     - 703.7
+     - +255.6
+     - 798.6
+     - 528.1
+     - 791.7
    * - ``dsc_ready``
-     - 530.7
-     - 685.6
-     - +154.9
-     - 624.1
-     - 786.6
-     - 779.6
+     - 548.8
+     - 694.7
+     - +145.9
+     - 795.9
+     - 647.5
+     - 788.9
    * - ``res_valid``
-     - 482.3
-     - 693.7
-     - +211.4
-     - 562.4
-     - 790.0
-     - 782.5
+     - not measured
+     - not measured
+     -
+     - 789.6
+     - 567.0
+     - 782.1
    * - ``ring_out_valid`` (on ``ring_clk``)
-     - 437.2
-     - 570.8
-     - +133.6
-     - 498.5
-     - 645.7
-     - 636.7
+     - not measured
+     - not measured
+     -
+     - 695.6
+     - 582.5
+     - 685.8
 
-``res_valid`` and ``ring_out_valid`` do not show in the group rows above, because ``res_data[29]`` and ``ring_out_data[11]`` change earlier still. At TT and FF the same two startpoints set the earliest and latest change of all four ports, and the earliest changes are:
+``make compare-model`` reports the worst port of each group, and ``res_data[21]`` and ``ring_out_data[11]`` change earlier than ``res_valid`` and ``ring_out_valid``, so run 12 gives no earliest change at those two ports. The figures of run 9 stand for them and were not refreshed. At SS, ``res_valid`` changed at 482.3 ps in the block and 693.7 ps in the model (+211.4 ps), and ``ring_out_valid`` at 437.2 and 570.8 ps (+133.6 ps). On run 9 the own register's latest change at SS was 531.9, 624.1, 562.4 and 498.5 ps at ``ph_ready``, ``dsc_ready``, ``res_valid`` and ``ring_out_valid``, and the same two startpoints set the earliest and latest change of all four ports at TT and FF. The earliest changes at TT and FF are:
 
 .. list-table::
    :header-rows: 1
@@ -794,28 +781,28 @@ The model's ``ph_ready`` arc is the second path. At the port's load it gives 726
      - Block, FF
      - Model, FF
      - Model less block, FF
-   * - ``ph_ready``
-     - 336.4
-     - 507.7
-     - +171.3
-     - 269.5
-     - 397.6
-     - +128.1
-   * - ``dsc_ready``
-     - 394.5
-     - 497.0
-     - +102.5
-     - 314.0
-     - 387.6
-     - +73.6
-   * - ``res_valid``
+   * - ``ph_ready``, run 12
+     - 330.2
+     - 512.3
+     - +182.1
+     - 263.4
+     - 403.2
+     - +139.8
+   * - ``dsc_ready``, run 12
+     - 406.1
+     - 505.2
+     - +99.1
+     - 323.4
+     - 396.8
+     - +73.4
+   * - ``res_valid``, run 9
      - 353.9
      - 502.5
      - +148.6
      - 280.9
      - 391.8
      - +110.9
-   * - ``ring_out_valid``
+   * - ``ring_out_valid``, run 9
      - 324.7
      - 423.7
      - +99.0
@@ -825,13 +812,13 @@ The model's ``ph_ready`` arc is the second path. At the port's load it gives 726
 
 On run 8 the latest change at ``dsc_ready`` was 701.7 ps in both modes. Scan shift holds the reset at 0 by case analysis, so that path must have come from ``dsc_ready_raw`` itself, the arc followed the same register as the earliest change, and the difference at the earliest change was 33.2 ps. On run 9 the reset register's path reaches ``dsc_ready`` at 786.6 ps, after ``dsc_ready_raw``'s 624.1 ps, and the arc follows the reset path. Run 9's reset net passes ``rebuffer16761``, a ``BUFx2`` with ten loads and a 137 ps edge, and its late path takes 431.8 ps from the reset register's clock pin to ``ph_ready``.
 
-The reset register's path cannot change these ports at a clock edge. Each gated register is cleared synchronously by the same reset, so at the edge that releases the reset it still holds 0, and the reset's assertion reaches the port through the register's asynchronous set, which the timer does not time. In traffic the latest change is the own register's (531.9 ps at ``ph_ready`` at SS), so the model's latest figure at these four ports is 138.2 to 252.7 ps pessimistic, which is on the safe side for setup.
+The reset register's path cannot change these ports at a clock edge. Each gated register is cleared synchronously by the same reset, so at the edge that releases the reset it still holds 0, and the reset's assertion reaches the port through the register's asynchronous set, which the timer does not time. In traffic the latest change is the own register's, so the model's latest figure at these four ports is pessimistic, which is on the safe side for setup. On run 9 it was 138.2 to 252.7 ps pessimistic against the own register's path at SS. Run 12 did not time that path in the functional mode. In scan shift the model's latest change at these ports is 103.3 to 263.6 ps later than the block's.
 
-The model has no arc for the early paths of these four ports. Time the hold of their receivers from the block's earliest figures above, or flat from the netlist and SPEF. Elsewhere, leave 45 ps of margin on the input budgets and 35 ps of hold margin on the outputs at the chip level, or time the block flat where the margin is thin. These margins cover run 9's largest differences outside the four ports, 39.8 ps at an input and 22.3 ps at an output, both at SS.
+The model has no arc for the early paths of these four ports. Time the hold of their receivers from the block's earliest figures above, or flat from the netlist and SPEF. Elsewhere, leave 45 ps of margin on the input budgets and 35 ps of hold margin on the outputs at the chip level, or time the block flat where the margin is thin. These margins cover the largest differences outside the four ports, all at SS. On run 12 they are 40.0 ps at an input (``ring_in_*`` setup) and 18.3 ps at an output per group. Run 9's largest at an output port by port was 22.3 ps, and run 12 was not compared port by port.
 
-The model is written in the functional mode. In scan shift the block's input checks and earliest changes differ from the model by the same amounts as in the functional mode, so the hold side at ``ph_ready`` is 244.4 ps optimistic there too. Shift leaves ``scan_in[0]`` to ``[7]`` untimed in the block (see Test). The block's latest changes come 132.5 to 252.7 ps before the model's at ``ph_ready``, ``dsc_ready``, the result port, ``ring_out_*`` and the core scan outputs. At the four gated ports the model's arc is the reset path, which shift holds at 0. At the core scan outputs the latest change moves from ``scan_out[5]`` in the functional mode to ``scan_out[6]`` in shift, and the shift paths were not read. At 100 MHz the setup side has microseconds to spare. Time the shift mode from the netlist and SPEF, or leave the functional mode's hold margins on the receivers.
+The model is written in the functional mode. In scan shift the block's input checks and earliest changes differ from the model by the same amounts as in the functional mode, so the hold side at ``ph_ready`` is 255.6 ps optimistic there too on run 12. Shift leaves ``scan_in[0]`` to ``[7]`` untimed in the block (see Test). On run 12 the block's latest changes come 103.3 to 263.6 ps before the model's at ``ph_ready``, ``dsc_ready``, the result port, ``ring_out_*`` and the core scan outputs. At the four gated ports the model's arc is the reset path, which shift holds at 0. At the core scan outputs the latest change moves from ``scan_out[5]`` in the functional mode to ``scan_out[6]`` in shift on runs 9 and 12, and the shift paths were not read. At 100 MHz the setup side has microseconds to spare. Time the shift mode from the netlist and SPEF, or leave the functional mode's hold margins on the receivers.
 
-Some of this was not checked. The paths were read at SS only, and at TT and FF only the startpoints and arrivals of the four gated ports were listed. That the reset register's path never changes a port at a clock edge was read from the RTL, and ``scripts/check_reset_release.sh`` (in ``make checks``) simulates it: under random traffic through 48 resets of both domains it found no change at any of the 30 core and 35 ring release edges (seed 1), and it fails on RTL copies whose reset sets or keeps a gated register. It is not proven formally. Run 8's paths were not read, only its table. A false path from the reset registers to the four ports, set in the session that writes the model, was tried on run 9c's final database at SS and left the model's ``ph_ready``, ``dsc_ready`` and ``res_valid`` arcs exactly as before (716.4 ps rising at ``ph_ready`` at the smallest load), so ``write_timing_model`` does not follow it and the views are written without it. No model that carries the early paths has been written. The shift mode was compared at SS only, against the functional model.
+Some of this was not checked. The paths were read on run 9 only, at SS, and at TT and FF only the startpoints and arrivals of the four gated ports were listed. On run 12 only the group figures of ``make compare-model`` and its clock arrivals were read. That the reset register's path never changes a port at a clock edge was read from the RTL, and ``scripts/check_reset_release.sh`` (in ``make checks``) simulates it: under random traffic through 48 resets of both domains it found no change at any of the 30 core and 35 ring release edges (seed 1, in run 12's checks), and it fails on RTL copies whose reset sets or keeps a gated register. It is not proven formally. Run 8's paths were not read, only its table. A false path from the reset registers to the four ports, set in the session that writes the model, was tried on run 9c's final database at SS and left the model's ``ph_ready``, ``dsc_ready`` and ``res_valid`` arcs exactly as before (716.4 ps rising at ``ph_ready`` at the smallest load), so ``write_timing_model`` does not follow it and the views are written without it. No model that carries the early paths has been written. The shift mode was compared at SS only, against the functional model.
 
 Resets
 ------
@@ -852,7 +839,7 @@ Each reset pin is asserted asynchronously and released synchronously, on the thi
      - Returns the ring node and the shadow registers to their defaults and clears the sticky status bit. The staging set, the apply handshake and the whole core are left alone.
      - ``ring_out_valid`` falls as soon as the pin falls. The node ignores ``ring_in_valid`` for three ``ring_clk`` cycles after release, so the first word taken is the one sampled on the seventh ``ring_clk`` edge after the pin rises.
 
-When both resets are held together in the ring domain at one ``ring_clk`` edge, the staging set also returns to its defaults. The delay from each pin to the ports that it closes was measured on run 8's final database at SS by ``scripts/check_reset_ports.tcl``: 438.8 to 448.3 ps from ``rst_n`` and 510.2 ps from ``ring_rst_n``, within the 1.0 ns that the specification allows.
+When both resets are held together in the ring domain at one ``ring_clk`` edge, the staging set also returns to its defaults. The delay from each pin to the ports that it closes was measured on run 12's final database at SS by ``scripts/check_reset_ports.tcl``. It is 520.3 to 529.3 ps from ``rst_n`` and 468.5 ps from ``ring_rst_n``, within the 1.0 ns that the specification allows.
 
 These ports fall without regard to the neighbour's clock, so a neighbour that keeps running can sample them inside its setup window. Treat a reset of the block as the end of traffic on its ports. Reset the neighbour at the same time, or make sure that it is idle.
 
@@ -861,7 +848,7 @@ Test
 
 Scan shift holds ``test_mode`` and ``scan_en`` at 1 and both resets released, and runs both clocks at 100 MHz. ``test_mode`` forces the clock gates open and bypasses the reset synchronizers. In the functional mode both pins are 0, and the timing models, written in that mode, have no arcs on them, so time them as static pins.
 
-Run 8's final netlist has nine chains, which hold all 19,270 scan flops:
+Run 12 has nine chains, which hold all 19,270 scan flops. The project's floorplan check counted them on run 12's placed database:
 
 .. list-table::
    :header-rows: 1
@@ -884,6 +871,6 @@ Run 8's final netlist has nine chains, which hold all 19,270 scan flops:
      - 383
      - Inverted
 
-The scan flops have an inverting output, so a chain inverts the shifted data when it holds an odd number of them. A full load of the longest chain takes 2,361 shifts, 23.6 us at 100 MHz. The project's scan shift simulation flushed every chain of run 8's final netlist without an error. The reset synchronizers and the first stage of every synchronizer are not on any chain.
+The scan flops have an inverting output, so a chain inverts the shifted data when it holds an odd number of them. A full load of the longest chain takes 2,361 shifts, 23.6 us at 100 MHz. The project's scan shift simulation flushed all nine chains of run 12's final netlist without an error, in 358 s. The reset synchronizers and the first stage of every synchronizer are not on any chain.
 
 In shift, OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, so it leaves the gated registers, the first flops of chains 0 to 7 among them, untimed in that mode. Sign-off times them. The comparison above shows those paths as ``none`` in the shift rows.

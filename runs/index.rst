@@ -124,3 +124,12 @@ One row per run of the flow that decided something. From run 5 on, the slack at 
      - 0 router markers after six passes; sign-off DRC 0 under the judged rules; routing check Metal_Spacing M6 2
      - 124,693 cells in the final database
      - ``run11.rst``
+   * - 12
+     - pad fill of the bank grid's via stacks ahead of detailed routing; ``make signoff`` from a clean clone of ce6b6a9, every stage at that commit (stages before detailed routing equal to run 11's); detailed routing clean after six passes; ECO stage with nothing to repair; ``make signoff`` and ``signoff run --release`` both SIGNOFF PASS with 29 checks passed; project checks pass; 6 h 4 min with other work beside it; release 1.0
+     - +0.3 at global routing; +30.1 on extracted parasitics and in sign-off
+     - 0
+     - +15.0 at global routing (2,424 hold buffers); +1.5 extracted and in sign-off
+     - 0
+     - 0 router markers after six passes; sign-off DRC 0 under the judged rules; routing check 0
+     - 124,693 cells in the final database
+     - ``run12.rst``
