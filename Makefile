@@ -43,7 +43,8 @@ PLACE_INPUTS := $(STAMPS)/gplace
 CTS_INPUTS := $(STAMPS)/place flow/backend.mk flow/cts.tcl flow/post_cts.tcl flow/clock_balance.tcl
 GRT_INPUTS := $(STAMPS)/cts flow/route.tcl
 ROUTE_INPUTS := $(STAMPS)/grt flow/pad_fill.tcl
-ECO_INPUTS := $(STAMPS)/route flow/extract.tcl flow/eco.tcl flow/eco_check.tcl
+ECO_INPUTS := $(STAMPS)/route flow/extract.tcl flow/eco.tcl flow/eco_check.tcl flow/eco_check_run.tcl \
+	flow/eco_hold.tcl flow/eco_reroute.tcl flow/eco_finish.tcl flow/eco_after.tcl
 FINAL_INPUTS := $(STAMPS)/eco flow/final.tcl flow/pad_fill.tcl
 
 # Rewrite a stamp only when the hash of its inputs changes, so make redoes a
@@ -154,6 +155,10 @@ $(OUT)/eco.odb: $(OUT)/routed.odb $(STAMPS)/eco
 	ECO_REPORT_ONLY=$(ECO_REPORT_ONLY) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 		ECO_OUT=$(CURDIR)/$(RESULTS)/5_4_eco.odb ECO_REPORT=$(CURDIR)/$(REPORTS)/eco.txt
 	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_4_extract_after \
+		SPEF_OUT=$(CURDIR)/$(RESULTS)/eco_after.spef
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_after.tcl RUN_LOG_NAME_STEM=5_4_eco_after \
+		SPEF_IN=$(CURDIR)/$(RESULTS)/eco_after.spef ECO_REPORT=$(CURDIR)/$(REPORTS)/eco.txt
 	cp $(RESULTS)/5_4_eco.odb $@
 
 $(OUT)/final.gds: $(OUT)/eco.odb $(STAMPS)/final

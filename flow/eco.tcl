@@ -433,21 +433,7 @@ say "eco: $added new cells, $moved moved or resized, [dict size $dirty] nets to 
 say "eco: masters of the new and moved cells: $masters"
 
 # Set aside the guides of every net that keeps its wire
-# Keep them as one string a net, since 1.4 million guides as Tcl lists take
-# gigabytes, and in reverse order, since the database lists a net's newest
-# guide first.
-proc save_guides {net} {
-  set guides {}
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    set guides [linsert $guides 0 [[$guide getLayer] getName] [[$guide getViaLayer] getName] \
-      [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-      [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
-    rename $box ""
-  }
-  return [join $guides]
-}
-set kept_guides [dict create]
+source [file join [file dirname [info script]] eco_hold.tcl]
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {
     dict set kept_guides [$net getName] [save_guides $net]
@@ -492,9 +478,6 @@ dict for {name inst} $changed_insts {
     }
   }
 }
-set paths [odb::dbWirePathItr]
-set path [odb::dbWirePath]
-set element [odb::dbWirePathShape]
 proc crosses_cells {net} {
   $::paths begin [$net getWire]
   while {[$::paths getNextPath $::path]} {
@@ -540,49 +523,7 @@ foreach name [dict keys $kept_guides] {
 }
 say "eco: $crossing more nets cross the new and moved cells on M1 or M2, rerouted too"
 
-# Hold every other routed net as special wiring during detailed routing
-# With any routed regular net in the design, the router's first three passes
-# run in its incremental mode, which loads every routed net into each worker
-# of the whole die, so each pass costs as much as the first pass of a full
-# route (run 7). Special nets are fixed shapes to the router, so it routes as
-# on an unrouted design and skips every worker without a net to route. Their
-# guides must go too, or the router would take them as nets to route, and
-# their wires are detached, since the router's write-back destroys every
-# wire in the block that is not FIXED (io::Writer::updateDb).
-proc hold_net {net} {
-  set swire [odb::dbSWire_create $net ROUTED]
-  $::paths begin [$net getWire]
-  while {[$::paths getNextPath $::path]} {
-    while {[$::paths getNextShape $::element]} {
-      set shape [odb::dbWirePathShape_shape_get $::element]
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        lassign [$shape getViaXY] x y
-        odb::dbSBox_create $swire $via $x $y STRIPE
-        continue
-      }
-      set x1 [$shape xMin]
-      set y1 [$shape yMin]
-      set x2 [$shape xMax]
-      set y2 [$shape yMax]
-      # Widen a box with two odd sides by 1 nm, since the router rejects it
-      # (DRT-0102) when it turns special boxes into paths.
-      if {($x2 - $x1) % 2 && ($y2 - $y1) % 2} {
-        incr x2
-      }
-      odb::dbSBox_create $swire [$shape getTechLayer] $x1 $y1 $x2 $y2 STRIPE
-    }
-  }
-  set wire [$net getWire]
-  $wire detach
-  $net clearGuides
-  $net setSpecial
-  return $wire
-}
-set held {}
+# Hold every other routed net as special wiring (see flow/eco_hold.tcl)
 foreach name [dict keys $kept_guides] {
   set net [$block findNet $name]
   lappend held $net [hold_net $net]
@@ -662,39 +603,22 @@ detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
 set markers [detailed_route_num_drvs]
 progress "detailed routing done, $markers router markers"
 
-# Release the held nets and give back their guides
-set tech [ord::get_db_tech]
-proc release_held {} {
-  foreach {net wire} $::held {
-    foreach swire [$net getSWires] {
-      odb::dbSWire_destroy $swire
-    }
-    $net clearSpecial
-    $wire attach $net
-    foreach {layer via_layer x1 y1 x2 y2 congested jumper term} [dict get $::kept_guides [$net getName]] {
-      set box [odb::new_Rect $x1 $y1 $x2 $y2]
-      set created [odb::dbGuide_create $net [$::tech findLayer $layer] [$::tech findLayer $via_layer] $box $congested]
-      odb::delete_Rect $box
-      if {$jumper} {
-        $created setIsJumper 1
-      }
-      if {$term} {
-        $created setIsConnectedToTerm 1
-      }
-    }
-  }
-  set ::held {}
-}
-
 # Check the rerouted nets' ground in a child session
 source [file join [file dirname [info script]] eco_check.tcl]
 
 # Route again the nets at every marker, with every other net held
-# Each round releases the held nets, checks the ground of the nets that the
-# round rerouted, and routes again the nets named at the router's markers and
-# at the checker's markers on a rerouted net (both nets of a pair, since a
-# held wire cannot move), for up to three rounds. Run 7 had four end-of-line
+# Each round checks the ground of the nets that the round before rerouted,
+# and routes again the nets named at the router's markers and at the
+# checker's markers on a rerouted net (both nets of a pair, since a held
+# wire cannot move), for up to three rounds. Run 7 had four end-of-line
 # markers between a new wire and a held one from the router's pass 6 on.
+# The router cannot route twice in one session: on run 9's routed database
+# this stage's second detailed_route stopped in its first pass with
+# DRT-0053 (updateGCWorker cannot find frNet in DRWorker). So this session
+# writes its database once the first routing is done, and every later step
+# runs in a child session on a written copy: each round's routing
+# (flow/eco_reroute.tcl), and the antenna check, row fill and supply
+# connection at the end (flow/eco_finish.tcl).
 set rerouted_names [dict keys $dirty]
 foreach name [dict keys $before_pins] {
   if {![dict exists $kept_guides $name]} {
@@ -705,71 +629,50 @@ foreach name [dict keys $before_pins] {
   }
 }
 set rerouted_names [lsort -unique $rerouted_names]
+release_held
+set round_db $::env(RESULTS_DIR)/eco_round_0.odb
+write_db $round_db
+progress "held nets released, first routing written"
+set router_report $::env(REPORTS_DIR)/eco_route_drc.rpt
 for {set round 1} {1} {incr round} {
   set router_nets {}
   if {$markers > 0} {
-    set router_nets [lsort -unique [join [lmap marker [read_markers $::env(REPORTS_DIR)/eco_route_drc.rpt] {lindex $marker 3}]]]
+    set router_nets [lsort -unique [join [lmap marker [read_markers $router_report] {lindex $marker 3}]]]
   }
-  release_held
-  progress "round $round: held nets released"
-  set checked [check_rerouted $rerouted_names $round]
+  set checked [check_rerouted $rerouted_names $round $round_db]
   set check_nets [lsort -unique [join [lmap marker $checked {lindex $marker 3}]]]
   set check_markers [llength $checked]
   progress "round $round: rerouted nets checked"
-  set marked [dict create]
-  foreach name [concat $router_nets $check_nets] {
+  # The rounds change no net, so this session still knows every name
+  set marked {}
+  foreach name [lsort -unique [concat $router_nets $check_nets]] {
     set net [$block findNet $name]
     if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set marked $name $net
+      lappend marked $name
     }
   }
-  if {[dict size $marked] == 0 || $round > 3} {
+  if {[llength $marked] == 0 || $round > 3} {
     break
   }
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-      continue
-    }
-    if {[dict exists $marked [$net getName]]} {
-      odb::dbWire_destroy [$net getWire]
-      $net clearGuides
-      continue
-    }
-    dict set kept_guides [$net getName] [save_guides $net]
-    lappend held $net [hold_net $net]
-  }
-  say "eco: marker round $round, [dict size $marked] nets rerouted ([llength $router_nets] at router markers, [llength $check_nets] at checker markers)"
-  global_route -allow_congestion
-  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
-    -droute_end_iter $end_iteration -verbose 1 {*}$access_args
-  set markers [detailed_route_num_drvs]
+  say "eco: marker round $round, [llength $marked] nets rerouted ([llength $router_nets] at router markers, [llength $check_nets] at checker markers)"
+  set next_db $::env(RESULTS_DIR)/eco_round_$round.odb
+  set markers [run_child $round eco_reroute.tcl [list \
+    eco_in $round_db eco_out $next_db eco_nets $marked eco_drc_report $router_report \
+    eco_route_args [list -droute_end_iter $end_iteration -verbose 1 {*}$access_args]]]
   progress "marker round $round done, $markers router markers"
-  set rerouted_names [dict keys $marked]
+  set round_db $next_db
+  set rerouted_names $marked
 }
 say "eco: $markers router markers and $check_markers checker markers on rerouted nets left, $check_calls checker calls"
 
-# Check antennas on every net
-set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]
+# Check antennas on every net, refill the rows, connect the supplies and
+# write the stage's database, in a child session on the last round's copy
+# The database is written before extraction, which rewrites every routed
+# wire as one ordered path and drops the router's patch shapes. Run 7 wrote
+# it after and lost all 245,145 patches, and the bare via pads failed
+# sign-off's DRC. The stage's make rule extracts the written database in a
+# session of its own and reports the slacks after (flow/eco_after.tcl).
+set antenna_nets [run_child finish eco_finish.tcl [list eco_in $round_db eco_out $::env(ECO_OUT)]]
 say "eco: $markers router markers, $antenna_nets nets with antenna violations"
-
-# Refill the rows and connect supplies
-if {[info exists ::env(FILL_CELLS)] && $::env(FILL_CELLS) ne ""} {
-  filler_placement $::env(FILL_CELLS)
-}
-global_connect
-
-# Write the database before extraction, which rewrites every routed wire as
-# one ordered path and drops the router's patch shapes. Run 7 wrote it after
-# and lost all 245,145 patches, and the bare via pads failed sign-off's DRC.
-write_db $::env(ECO_OUT)
 progress "database written"
-
-# Judge the result on a fresh extraction
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/eco_after.spef
-read_parasitics $::env(RESULTS_DIR)/eco_after.spef
-slacks after
-say "eco: [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}] slew and capacitance violations after"
-progress "extracted, slacks after"
 close $report

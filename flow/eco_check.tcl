@@ -13,6 +13,11 @@
 # that sign-off does not (run 9's ECO database, a 20 um box around
 # (160, 43) um: 35 markers, of which only the corner-spacing one is in
 # sign-off's report).
+if {![info exists ::paths]} {
+  set ::paths [odb::dbWirePathItr]
+  set ::path [odb::dbWirePath]
+  set ::element [odb::dbWirePathShape]
+}
 proc wire_boxes {net grow} {
   set boxes {}
   $::paths begin [$net getWire]
@@ -84,10 +89,55 @@ proc read_markers {report_file} {
   return $markers
 }
 
-# Check the boxes of the named nets in a child session and return the
-# markers that name one of them
+# Run a step of the stage in a child session
+# The child sets each variable of vars as a global, sources the file script
+# of this folder, and leaves its result in the file ::eco_result, which must
+# exist. A child that fails stops the stage.
+set ::flow_dir [file dirname [file normalize [info script]]]
+proc run_child {tag script vars} {
+  set driver $::env(RESULTS_DIR)/eco_child_$tag.tcl
+  set result $::env(RESULTS_DIR)/eco_child_$tag.result
+  file delete $result
+  set file [open $driver w]
+  foreach {name value} [concat $vars [list eco_result $result]] {
+    puts $file [list set ::$name $value]
+  }
+  puts $file [list source [file join $::flow_dir $script]]
+  close $file
+  set executable [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : [info nameofexecutable]}]
+  set threads [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 4}]
+  set log_dir [expr {[info exists ::env(LOG_DIR)] ? $::env(LOG_DIR) : $::env(REPORTS_DIR)}]
+  exec $executable -no_init -no_splash -exit -threads $threads $driver \
+    > $log_dir/5_4_eco_$tag.log 2>@1
+  if {![file exists $result]} {
+    utl::error FLW 965 "the child session $tag wrote no $result"
+  }
+  set file [open $result]
+  set value [read -nonewline $file]
+  close $file
+  return $value
+}
+
+# Check the boxes of the named nets on a written database in a child session
+# (flow/eco_check_run.tcl) and return the markers that name one of them
 set check_calls 0
-proc check_rerouted {names round} {
+proc check_rerouted {names round database} {
+  set found [split [run_child check_$round eco_check_run.tcl [list eco_in $database eco_nets $names eco_round $round]] "\n"]
+  lassign [lindex $found 0] all boxes
+  set counted [lrange $found 1 end]
+  incr ::check_calls $boxes
+  say "eco: check round $round, $boxes boxes over [llength $names] rerouted nets, $all checker markers, [llength $counted] of them on a rerouted net"
+  foreach marker $counted {
+    lassign $marker type layer marker_box marker_names
+    say [format "eco:   %s on %s at %s: %s" $type $layer $marker_box [join $marker_names " and "]]
+  }
+  return $counted
+}
+
+# Check the boxes of the named nets in this session: each net's wires grown
+# by 1 um and merged up to 40 by 40 um. Returns {all boxes} and the markers
+# that name one of the nets, one a line
+proc check_here {names round} {
   set block [ord::get_db_block]
   set grow [expr {[$block getDbUnitsPerMicron]}]
   set die [$block getDieArea]
@@ -104,35 +154,15 @@ proc check_rerouted {names round} {
     }
   }
   set boxes [merge_boxes $boxes [expr {1600.0 * $grow * $grow}]]
-
-  # Write the database and the child's script
-  set database $::env(RESULTS_DIR)/eco_check.odb
-  write_db $database
-  set script_file $::env(RESULTS_DIR)/eco_check_$round.tcl
-  set script [open $script_file w]
-  puts $script "read_db $database"
-  set reports {}
+  set counted {}
+  set all 0
   set index 0
   foreach box $boxes {
     incr index
     set report_file $::env(REPORTS_DIR)/eco_check_${round}_$index.rpt
     file delete $report_file
-    lappend reports $report_file
-    puts $script "drt::check_drc -box {$box} -output_file $report_file -marker_name check_$index"
-    puts $script "puts \"eco check: box $index of [llength $boxes] checked\""
-  }
-  close $script
-  incr ::check_calls [llength $boxes]
-  set executable [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : [info nameofexecutable]}]
-  set threads [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 4}]
-  set log_dir [expr {[info exists ::env(LOG_DIR)] ? $::env(LOG_DIR) : $::env(REPORTS_DIR)}]
-  exec $executable -no_init -no_splash -exit -threads $threads $script_file \
-    > $log_dir/5_4_eco_check_$round.log 2>@1
-
-  # Read every report, which must exist
-  set counted {}
-  set all 0
-  foreach report_file $reports {
+    drt::check_drc -box $box -output_file $report_file -marker_name check_$index
+    puts "eco check: box $index of [llength $boxes] checked"
     if {![file exists $report_file]} {
       utl::error FLW 963 "the checker wrote no $report_file"
     }
@@ -147,10 +177,5 @@ proc check_rerouted {names round} {
       }
     }
   }
-  say "eco: check round $round, [llength $boxes] boxes over [llength $names] rerouted nets, $all checker markers, [llength $counted] of them on a rerouted net"
-  foreach marker $counted {
-    lassign $marker type layer marker_box marker_names
-    say [format "eco:   %s on %s at %s: %s" $type $layer $marker_box [join $marker_names " and "]]
-  }
-  return $counted
+  return [concat [list [list $all [llength $boxes]]] $counted]
 }

@@ -405,3 +405,34 @@ The whole sign-off run took 72 minutes (routing 4,307 s) and gave FAIL with 22 c
 Run 9's three markers came back at the same places, with two more beside the split buffers of the slew repair. The stage's checker had boxes over all of these nets and reported none of them. The same checker, run on the stage's written database in a session of its own over the five nets (``flow/eco_check.tcl`` in a small harness), found all five and no other marker on those nets (4 boxes, 97 s). A likely cause, not confirmed, is that the checker in the routing session reused the router's own view of the design, in which the other nets were still fixed shapes. The check therefore now runs in a child session on a copy of the database written for it (commit 61ed1c9). That version has not yet run through a whole ECO stage, so whether the reroute rounds clear such markers, rather than move them, is not known.
 
 The project checks of ``make signoff`` on run 9c: the clock tree now passes at SS, TT and FF in both modes, with ``clk`` skew 53.3 ps at SS against 58.8 ps and every tree pin within 85 ps. The timing targets (grant loop +330.3 ps setup and +39.0 ps hold at SS, +716.0 and +14.3 ps at FF, 10.9% SLVT), the reset ports, the reset X check, the read latency check and the scan shift simulation (9 chains in 320 s) passed, so ``checks: PASS``. ``make signoff`` took 1 h 45 min with the project checks after the sign-off run, as the clone's Makefile still ran them.
+
+Run 9d: the ECO stage's rounds in sessions of their own
+-------------------------------------------------------
+
+The ECO stage ran again on run 9's routed database, to try its child-session checker inside a whole stage. The bank grid's M6 pad fill was put into the routed database first with ``flow/pad_fill.tcl``, as the detailed routing stage now does (132 pads), and ``make -o build/pdaf_wsched/routed.odb NUM_CORES=4 eco`` ran in a fourth clone at commit ce6b6a9, beside run 12's first stages.
+
+At ce6b6a9 the repair, the first routing and check round 1 went as on run 9c, and the checker, now in a session of its own, found 8 markers on rerouted nets (194 in its boxes in all), where run 9c's in-session checker had found 3. Marker round 1 then routed those 10 nets again in the same session, and the router stopped in its first pass::
+
+    eco: check round 1, 8 boxes over 56 rerouted nets, 194 checker markers, 8 of them on a rerouted net
+    eco: marker round 1, 10 nets rerouted (0 at router markers, 10 at checker markers)
+    [ERROR DRT-0053] updateGCWorker cannot find frNet in DRWorker.
+    Error: eco.tcl, 748 DRT-0053
+
+Run 9c's second routing in one session, over one net, had passed, so the failure depends on the nets; the cause inside the router was not found. The stage now writes its database once the first routing is done (``eco_round_0.odb``) and runs every later step in a child session on a written copy: each round's check (``flow/eco_check_run.tcl``) and routing (``flow/eco_reroute.tcl``, every other routed net held as in the first routing), then the antenna check, row fill and supply connection (``flow/eco_finish.tcl``). The stage's make rule then extracts the written database in a session of its own and reports the slacks after (``flow/eco_after.tcl``). The first try of this version stopped on a parsing error in the parent (the check's result file read as one list); once mended, the whole stage ran, in 61 min at 4 threads beside run 12's clock-tree and global routing stages. From its report::
+
+    eco: detailed routing done, 0 router markers                            26.8 min
+    eco: check round 1, 8 boxes over 56 rerouted nets, 194 checker markers, 8 of them on a rerouted net
+    eco: marker round 1, 10 nets rerouted (0 at router markers, 10 at checker markers)
+    eco: marker round 1 done, 0 router markers                              42.2 min
+    eco: check round 2, 3 boxes over 10 rerouted nets, 66 checker markers, 1 of them on a rerouted net
+    eco:   Corner Spacing on M2 at 166.9190 1.7100 166.9270 1.7280: u_sched/net16064 and u_sched/net14222
+    eco: marker round 2, 2 nets rerouted (0 at router markers, 2 at checker markers)
+    eco: marker round 2 done, 0 router markers                              47.9 min
+    eco: check round 3, 1 boxes over 2 rerouted nets, 5 checker markers, 0 of them on a rerouted net
+    eco: 0 router markers and 0 checker markers on rerouted nets left, 12 checker calls
+    eco: 0 router markers, 0 nets with antenna violations
+    eco: database written                                                   50.6 min
+    after   setup SS     26.5 ps  FF    277.0 ps   hold SS     16.6 ps  FF      3.2 ps
+    eco: 0 slew and capacitance violations after, on the written database extracted again
+
+The rounds cleared the markers that the checker counts: 8, then 1 (one of the nets routed again in round 1 against a held neighbour), then none. The slacks after equal run 9c's. Neither the final stage nor sign-off was run on this database, so sign-off's routing check has not judged these reroutes; the evidence is the checker's, which on run 9c found all five of sign-off's markers once run in a session of its own. The checker counts only markers that name a rerouted net: the other markers in its boxes (194, 66 and 5) are ones that sign-off did not report on run 9c's boxes, and were not read one by one.
