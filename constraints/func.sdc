@@ -94,9 +94,10 @@ set_input_delay {*}$ring_clock -min 0 -add_delay [get_ports scan_en]
 # Bound the pin to those flops instead of a budget, and drop hold. The bound
 # names the flops because the flow leaves test_mode free, and the shift-mode
 # bypass from the pins to the reset nets is timed by the shift constraints
-# instead. The paths on from the reset registers' set pins to the gated
-# handshake outputs pass a preset arc, which the timer leaves out, so a bound
-# on them matches no path; scripts/check_reset_ports.tcl measures them.
+# instead. The paths on from the reset registers' set pins through the
+# handshake port registers' clear pins pass preset and clear arcs, which the
+# timer leaves out, so a bound on them matches no path;
+# scripts/check_reset_ports.tcl measures them.
 set reset_ports [get_ports {rst_n ring_rst_n}]
 set reset_flop_pins [get_pins {u_core_reset/stage1*/D u_core_reset_ring/stage1*/D u_ring_reset/stage1*/D
   u_core_reset/*/RESETN u_core_reset_ring/*/RESETN u_ring_reset/*/RESETN

@@ -193,9 +193,9 @@ Clocks, resets and modes
      - 5.0 ns
      - Ring node, shadow and staging registers, ring side of the handshakes. Asynchronous to ``clk``.
 
-Each reset pin is asserted asynchronously and released synchronously in every domain that must see it. The pin clears both stages of its reset synchronizer and sets the synchronizer's output register at once, and the register is released on the third rising edge of the domain's clock after the pin rises. The logic behind it uses a synchronous reset from that register and is reset on the first clock edge after the pin falls. The port handshakes (``ph_ready``, ``dsc_ready``, ``res_valid`` and ``ring_out_valid``) are gated by the same register and drop as soon as the pin falls, without waiting for a clock edge. In the RTL no transfer completes at a clock edge at which the pin is low. In the layout the fall reaches the ports within 1.0 ns, which the constraints set as the maximum delay from each pin to these four ports and to the synchronizer flops.
+Each reset pin is asserted asynchronously and released synchronously in every domain that must see it. The pin clears both stages of its reset synchronizer and sets the synchronizer's output register at once, and the register is released on the third rising edge of the domain's clock after the pin rises. The logic behind it uses a synchronous reset from that register and is reset on the first clock edge after the pin falls. The port handshakes (``ph_ready``, ``dsc_ready``, ``res_valid`` and ``ring_out_valid``) each come straight from a port register that this register clears asynchronously, so they drop as soon as the pin falls, without waiting for a clock edge, and each port has one timing startpoint. In the RTL no transfer completes at a clock edge at which the pin is low. In the layout the fall reaches the ports within 1.0 ns, the same bound that the constraints set from each pin to the synchronizer flops.
 
-The gate switches without regard to the clock of the neighbour at the port. When one reset is asserted alone while that neighbour is running, the neighbour can sample ``ph_ready``, ``dsc_ready``, ``res_valid`` or ``ring_out_valid`` inside its setup window. The 1.0 ns bound limits the delay from the pin to the port, but it does not remove this case. You must therefore treat a reset assertion as the end of the traffic on the affected interfaces, with the neighbour reset at the same time or idle.
+The clear acts without regard to the clock of the neighbour at the port. When one reset is asserted alone while that neighbour is running, the neighbour can sample ``ph_ready``, ``dsc_ready``, ``res_valid`` or ``ring_out_valid`` inside its setup window. The 1.0 ns bound limits the delay from the pin to the port, but it does not remove this case. You must therefore treat a reset assertion as the end of the traffic on the affected interfaces, with the neighbour reset at the same time or idle.
 
 A core reset alone clears the band slot table, the queue, the correlators, the reorder buffer and the subject states, returns the active parameter set to its reset constants and discards every accepted descriptor. The ring side sees the core reset through its own synchronizer. When the core reset ends, the ring side sends its staging set again by the apply handshake, and ``dsc_ready`` stays low until that set is active. ``ring_clk`` must therefore run for the core to accept descriptors after a reset.
 
@@ -203,7 +203,7 @@ A ring reset alone returns the node and the shadow registers to their defaults a
 
 A reset must be held for at least 16 ``ring_clk`` cycles (80 ns, 68 ``clk`` cycles). The synchronizers are cleared at once, and the logic and the handshake toggles, which are reset synchronously, return to their reset state within 6 cycles of their clock. A low pulse on a pin sets the reset of its domains at once, even when it is shorter than the minimum. The reset pins must be free of glitches.
 
-In the functional mode ``func``, ``test_mode`` and ``scan_en`` are 0. In the scan shift mode ``shift`` both are 1: the clock gates are forced open, the reset synchronizers are bypassed, and both clocks run at 100 MHz. Nine scan chains are inserted after placement, eight on ``clk`` and one on ``ring_clk``, stitched by location. No chain ends on the first stage of a synchronizer, and the reset synchronizers are left off the chains.
+In the functional mode ``func``, ``test_mode`` and ``scan_en`` are 0. In the scan shift mode ``shift`` both are 1: the clock gates are forced open, the reset synchronizers are bypassed, and both clocks run at 100 MHz. Nine scan chains are inserted after placement, eight on ``clk`` and one on ``ring_clk``, stitched by location. No chain ends on the first stage of a synchronizer. The reset synchronizers and the four handshake port registers are left off the chains, since the port registers have an asynchronous clear and the library has no scan flop with one.
 
 Sizes and margins
 -----------------

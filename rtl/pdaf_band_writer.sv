@@ -74,12 +74,20 @@ module pdaf_band_writer
     if (rst) begin
       head_valid <= 1'b0;
       skid_valid <= 1'b0;
-      ph_ready_raw <= 1'b0;
     end else begin
       if (head_free) begin
         head_valid <= skid_valid | push;
       end
       skid_valid <= skid_valid_next;
+    end
+  end
+
+  // Clear the port register as the reset asserts, so that ph_ready drops
+  // without a clock edge and leaves the block from this one register.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      ph_ready_raw <= 1'b0;
+    end else begin
       ph_ready_raw <= ~skid_valid_next;
     end
   end

@@ -249,7 +249,9 @@ module pdaf_ring_node
   end
 
   // output stage
-  always_ff @(posedge ring_clk) begin
+  // The valid register clears as the ring reset asserts, so that
+  // ring_out_valid drops without a clock edge.
+  always_ff @(posedge ring_clk or posedge ring_rst) begin
     if (ring_rst) begin
       ring_out_valid_raw <= 1'b0;
     end else begin

@@ -490,13 +490,21 @@ module pdaf_scheduler
     if (rst) begin
       queue_used <= 5'd0;
       outstanding <= 6'd0;
-      dsc_ready_raw <= 1'b0;
       drained <= 1'b1;
     end else begin
       queue_used <= queue_used_next;
       outstanding <= outstanding_next;
-      dsc_ready_raw <= ~hold_accept & (queue_used_next < 5'(QUEUE_DEPTH)) & (outstanding_next < 6'(ROB_DEPTH));
       drained <= outstanding_next == 6'd0;
+    end
+  end
+
+  // Clear the port register as the reset asserts, so that dsc_ready drops
+  // without a clock edge and leaves the block from this one register.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      dsc_ready_raw <= 1'b0;
+    end else begin
+      dsc_ready_raw <= ~hold_accept & (queue_used_next < 5'(QUEUE_DEPTH)) & (outstanding_next < 6'(ROB_DEPTH));
     end
   end
 

@@ -185,7 +185,9 @@ module pdaf_track
   // Result register
   assign result_taken = result_valid && (!res_valid_raw || res_ready);
 
-  always_ff @(posedge clk) begin
+  // The port register clears as the reset asserts, so that res_valid drops
+  // without a clock edge and leaves the block from this one register.
+  always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       res_valid_raw <= 1'b0;
     end else if (result_taken) begin

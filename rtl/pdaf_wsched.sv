@@ -317,11 +317,11 @@ module pdaf_wsched
     .snapshot_ack    (snapshot_ack)
   );
 
-  // gate handshakes during reset
-  assign ph_ready = ph_ready_raw & ~rst;
-  assign dsc_ready = dsc_ready_raw & ~rst;
-  assign res_valid = res_valid_raw & ~rst;
-  assign ring_out_valid = ring_out_valid_raw & ~ring_rst;
+  // handshake port registers, cleared by the reset at once
+  assign ph_ready = ph_ready_raw;
+  assign dsc_ready = dsc_ready_raw;
+  assign res_valid = res_valid_raw;
+  assign ring_out_valid = ring_out_valid_raw;
 
   // Count a window as outstanding until its result has left the port. The
   // transfer is registered first, because res_ready arrives 640 ps into the cycle.

@@ -422,6 +422,13 @@ proc is_reset_synchronizer {name} {
   return [regexp {^u_\w*reset\w*/} $name]
 }
 
+# The handshake port registers clear asynchronously, and the library has no
+# scan flop with a clear, so they stay off the chains as well
+proc is_port_register {name master} {
+  return [expr {[string match ASYNC_DFF* $master] &&
+    [regexp {^u_\w+/(ph_ready|dsc_ready|res_valid|ring_out_valid)_raw(\$|$)} $name]}]
+}
+
 set scan_enable [[$block findBTerm scan_en] getNet]
 set on_chain [dict create]
 set lengths {}
@@ -480,6 +487,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 set orphans {}
 set plain {}
 set wrong_enable {}
+set port_registers {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   set name [$inst getName]
@@ -504,17 +512,25 @@ foreach inst [$block getInsts] {
     if {$source ne $scan_enable} {
       lappend wrong_enable $name
     }
-  } elseif {[regexp {^(DFF|SDF|DHL|DLL|ASYNC)} $master] && !([is_first_stage $name] || [is_reset_synchronizer $name])} {
+  } elseif {[regexp {^(DFF|SDF|DHL|DLL|ASYNC)} $master] &&
+      !([is_first_stage $name] || [is_reset_synchronizer $name] || [is_port_register $name $master])} {
     lappend plain $name
+  } elseif {[is_port_register $name $master]} {
+    lappend port_registers $name
   }
 }
-foreach {list label} [list $orphans "scan flops on no chain" $plain "flops left off the chains that are no synchronizer" \
+foreach {list label} [list $orphans "scan flops on no chain" $plain "flops left off the chains that are no synchronizer or port register" \
     $wrong_enable "scan flops whose SE is not driven from scan_en"] {
   if {[llength $list] == 0} {
     pass "no $label"
   } else {
     fail "[llength $list] $label: [lrange $list 0 5]"
   }
+}
+if {[llength $port_registers] == 4} {
+  pass "the four handshake port registers are off the chains"
+} else {
+  fail "[llength $port_registers] handshake port registers found off the chains, expected 4: $port_registers"
 }
 
 # Core chains of even length
