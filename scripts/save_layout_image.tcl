@@ -30,6 +30,8 @@ gui::show "
   gui::set_display_controls {Layers/*} visible false
   gui::set_display_controls {Nets/Power} visible false
   gui::set_display_controls {Nets/Ground} visible false
+  catch {gui::set_display_controls {Heat Maps/*} visible false}
+  catch {gui::set_display_controls {Misc/Module view} visible false}
   gui::set_display_controls {Instances/Physical/*} visible false
   catch {gui::set_display_controls {Misc/Rows} visible false}
   catch {gui::set_display_controls {Rows/*} visible false}
