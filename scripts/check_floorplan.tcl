@@ -425,7 +425,7 @@ proc is_reset_synchronizer {name} {
 # The handshake port registers clear asynchronously, and the library has no
 # scan flop with a clear, so they stay off the chains as well
 proc is_port_register {name master} {
-  return [expr {[string match ASYNC_DFF* $master] &&
+  return [expr {[regexp {^(ASYNC_DFF|DFFASR)} $master] &&
     [regexp {^u_\w+/(ph_ready|dsc_ready|res_valid|ring_out_valid)_raw(\$|$)} $name]}]
 }
 
