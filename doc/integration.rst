@@ -818,7 +818,7 @@ The model has no arc for the early paths of these four ports. Time the hold of t
 
 The model is written in the functional mode. In scan shift the block's input checks and earliest changes differ from the model by the same amounts as in the functional mode, so the hold side at ``ph_ready`` is 255.6 ps optimistic there too on run 12. Shift leaves ``scan_in[0]`` to ``[7]`` untimed in the block (see Test). On run 12 the block's latest changes come 103.3 to 263.6 ps before the model's at ``ph_ready``, ``dsc_ready``, the result port, ``ring_out_*`` and the core scan outputs. At the four gated ports the model's arc is the reset path, which shift holds at 0. At the core scan outputs the latest change moves from ``scan_out[5]`` in the functional mode to ``scan_out[6]`` in shift on runs 9 and 12, and the shift paths were not read. At 100 MHz the setup side has microseconds to spare. Time the shift mode from the netlist and SPEF, or leave the functional mode's hold margins on the receivers.
 
-Some of this was not checked. The paths were read on run 9 only, at SS, and at TT and FF only the startpoints and arrivals of the four gated ports were listed. On run 12 only the group figures of ``make compare-model`` and its clock arrivals were read. That the reset register's path never changes a port at a clock edge was read from the RTL, and ``scripts/check_reset_release.sh`` (in ``make checks``) simulates it: under random traffic through 48 resets of both domains it found no change at any of the 30 core and 35 ring release edges (seed 1, in run 12's checks), and it fails on RTL copies whose reset sets or keeps a gated register. It is not proven formally. Run 8's paths were not read, only its table. A false path from the reset registers to the four ports, set in the session that writes the model, was tried on run 9c's final database at SS and left the model's ``ph_ready``, ``dsc_ready`` and ``res_valid`` arcs exactly as before (716.4 ps rising at ``ph_ready`` at the smallest load), so ``write_timing_model`` does not follow it and the views are written without it. No model that carries the early paths has been written. The shift mode was compared at SS only, against the functional model.
+Some of this was not checked. The paths were read on run 9 only, at SS, and at TT and FF only the startpoints and arrivals of the four gated ports were listed. On run 12 only the group figures of ``make compare-model`` and its clock arrivals were read. That the reset register's path never changes a port at a clock edge was read from the RTL, and ``scripts/check_reset_release.sh`` (in ``make checks``) simulates it: under random traffic through 48 resets of both domains it found no change at any of the 30 core and 36 ring release edges (seed 1, in run 12's checks). These counts include the power-up release of each domain, and the check fails unless each reset pulse gives exactly one release in every domain that it resets. It fails on RTL copies whose reset sets or keeps a gated register, and on one whose ring synchronizer also takes ``rst_n``. It is not proven formally. Run 8's paths were not read, only its table. A false path from the reset registers to the four ports, set in the session that writes the model, was tried on run 9c's final database at SS and left the model's ``ph_ready``, ``dsc_ready`` and ``res_valid`` arcs exactly as before (716.4 ps rising at ``ph_ready`` at the smallest load), so ``write_timing_model`` does not follow it and the views are written without it. No model that carries the early paths has been written. The shift mode was compared at SS only, against the functional model.
 
 Resets
 ------

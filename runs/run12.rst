@@ -128,7 +128,7 @@ The project checks passed (``checks: PASS``):
      - 16.4%
    * - Reset pins to the gated handshake ports at SS (limit 1,000 ps)
      - 468.5 to 529.3 ps
-   * - Reset X, reset release (30 core and 35 ring releases, seed 1), read latency (5 cycles)
+   * - Reset X, reset release (30 core and 36 ring releases, seed 1), read latency (5 cycles)
      - pass
    * - Scan shift, 9 chains on the final netlist
      - no mismatch, 358 s

@@ -67,6 +67,8 @@ module reset_release_tb;
   integer errors = 0;
   integer core_releases = 0;
   integer ring_releases = 0;
+  integer core_pulses = 1;
+  integer ring_pulses = 1;
   integer core_cycles = 0;
   integer ph_beats = 0;
   integer descriptors = 0;
@@ -192,8 +194,10 @@ module reset_release_tb;
   end
 
   // Reset pulses
+  // The pulse counts start at 1 for the power-up reset of both pins.
   task automatic pulse_core(input integer length);
     begin
+      core_pulses = core_pulses + 1;
       rst_n = 1'b0;
       #(length);
       rst_n = 1'b1;
@@ -202,6 +206,7 @@ module reset_release_tb;
 
   task automatic pulse_ring(input integer length);
     begin
+      ring_pulses = ring_pulses + 1;
       ring_rst_n = 1'b0;
       #(length);
       ring_rst_n = 1'b1;
@@ -226,6 +231,25 @@ module reset_release_tb;
     #(resets * 2000000 + 1000000);
     $display("RELEASE FAIL: time-out at %0t ps", $time);
     $finish;
+  end
+
+  // Report progress once both synchronizers have released
+  // The release follows the pins by up to three ring_clk edges (15 ns), so the
+  // count is read 20 ns after the last pin rises. This runs beside the stimulus
+  // and draws no random numbers, to leave the traffic as it is.
+  event pulses_done;
+  integer resets_done = 0;
+
+  initial forever begin
+    @(pulses_done);
+    resets_done = resets_done + 1;
+    #20000;
+    if (core_reset !== 1'b0 || ring_reset !== 1'b0) begin
+      errors = errors + 1;
+      $display("RELEASE FAIL at %0t ps: reset %0d not released 20 ns after the pins rose", $time, resets_done);
+    end
+    if (resets_done % 8 == 0)
+      $display("RELEASE %0d resets, %0d core and %0d ring releases checked, %0d errors", resets_done, core_releases, ring_releases, errors);
   end
 
   integer count;
@@ -267,9 +291,7 @@ module reset_release_tb;
           join
         end
       endcase
-
-      if (count % 8 == 0)
-        $display("RELEASE %0d resets, %0d core and %0d ring releases checked, %0d errors", count, core_releases, ring_releases, errors);
+      -> pulses_done;
     end
 
     // Let the last release pass
@@ -279,6 +301,9 @@ module reset_release_tb;
     $display("RELEASE %0d core releases and %0d ring releases checked", core_releases, ring_releases);
     if (core_releases == 0 || ring_releases == 0)
       $display("RELEASE FAIL: a domain had no release edge to check");
+    else if (core_releases != core_pulses || ring_releases != ring_pulses)
+      $display("RELEASE FAIL: %0d core and %0d ring resets, but %0d core and %0d ring releases",
+        core_pulses, ring_pulses, core_releases, ring_releases);
     else if (errors != 0)
       $display("RELEASE FAIL: %0d errors", errors);
     else
