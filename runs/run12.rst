@@ -124,6 +124,8 @@ The project checks passed (``checks: PASS``):
      - ``clk`` 77.6 ps at SS, ``ring_clk`` 64.9 ps at SS
    * - Grant loop, setup and hold at SS / FF
      - +326.5 and +36.1 ps / +713.5 and +14.1 ps
+   * - Grant loop, SLVT share of the cells on its worst setup paths at SS / FF
+     - 10.4% of 364 / 9.0% of 378
    * - SLVT share of the final database's 124,693 cells (limit 32%)
      - 16.4%
    * - Reset pins to the gated handshake ports at SS (limit 1,000 ps)

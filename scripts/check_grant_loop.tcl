@@ -13,6 +13,7 @@ foreach {side label} {max setup min hold} {
     exit 1
   }
   set worst [get_property [lindex $paths 0] slack]
+  set worst_slack($side) $worst
   set line [format "grant_loop %s slack at %s: %.1f ps over %d endpoints" $label $corner $worst [llength $paths]]
   if {$worst < 0} {
     puts "FAIL $line"
@@ -35,14 +36,29 @@ foreach {side label} {max setup min hold} {
 }
 
 # Vt flavours of those cells
+# A master of no known flavour fails the check, since the share would leave it out.
 set counts [dict create L 0 R 0 SL 0]
+set unknown [dict create]
 dict for {name master} $cells {
   if {[regexp {_ASAP7_75t_(SL|L|R)$} $master -> flavour]} {
     dict incr counts $flavour
+  } else {
+    dict incr unknown $master
   }
 }
-set total [expr {max(1, [dict get $counts L] + [dict get $counts R] + [dict get $counts SL])}]
-puts [format "grant_loop cells at %s: %d, SLVT %.1f%%, LVT %.1f%%, RVT %.1f%%" $corner $total \
+if {[dict size $unknown] > 0} {
+  puts "FAIL grant_loop cells of no known Vt flavour at $corner: $unknown"
+  exit 1
+}
+set total [expr {[dict get $counts L] + [dict get $counts R] + [dict get $counts SL]}]
+if {$total == 0} {
+  puts "FAIL grant_loop has no cells of a known Vt flavour at $corner"
+  exit 1
+}
+
+# Print the summary line that the run records quote
+puts [format "grant_loop at %s: setup %+.1f ps, hold %+.1f ps, SLVT %d of %d cells (%.1f%%), LVT %.1f%%, RVT %.1f%%" \
+  $corner $worst_slack(max) $worst_slack(min) [dict get $counts SL] $total \
   [expr {100.0 * [dict get $counts SL] / $total}] [expr {100.0 * [dict get $counts L] / $total}] [expr {100.0 * [dict get $counts R] / $total}]]
 
 # Show the worst setup path

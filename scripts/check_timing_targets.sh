@@ -23,9 +23,9 @@ run() {
   local log=$out/$(basename "$script" .tcl)_${mode}_${corner}.log
   echo "check_timing_targets: $script at $corner in $mode"
   if CORNER=$corner MODE=$mode openroad -no_init -threads "$threads" -exit "$script" > "$log" 2>&1; then
-    grep -E '^(ok|FAIL|grant_loop cells)' "$log"
+    grep -E '^(ok|FAIL|grant_loop at)' "$log"
   else
-    grep -E '^(ok|FAIL|grant_loop cells)' "$log"
+    grep -E '^(ok|FAIL|grant_loop at)' "$log"
     echo "FAIL $script at $corner in $mode, see $log"
     failed=1
   fi
