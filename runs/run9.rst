@@ -436,3 +436,24 @@ Run 9c's second routing in one session, over one net, had passed, so the failure
     eco: 0 slew and capacitance violations after, on the written database extracted again
 
 The rounds cleared the markers that the checker counts: 8, then 1 (one of the nets routed again in round 1 against a held neighbour), then none. The slacks after equal run 9c's. Neither the final stage nor sign-off was run on this database, so sign-off's routing check has not judged these reroutes; the evidence is the checker's, which on run 9c found all five of sign-off's markers once run in a session of its own. The checker counts only markers that name a rerouted net: the other markers in its boxes (194, 66 and 5) are ones that sign-off did not report on run 9c's boxes, and were not read one by one.
+
+Run 9e: final stage and sign-off on run 9d's database
+-----------------------------------------------------
+
+The final stage then ran on run 9d's ECO database, with the flow of commit 5cf6ad0, which the ECO and final stages still have at 39f58c7 (``make final -o build/pdaf_wsched/eco.odb NUM_CORES=4``, 22 min, 5.7 GB peak). Its pad fill found every pad of the grid's via stacks already filled::
+
+    pad fill: filled 0 M6 pads of the grid's via stacks
+
+Sign-off's layout and timing checks then ran on the result with an output folder of their own (``signoff run signoff/pdaf_wsched.toml --only routing,antenna,drc,lvs,parasitics,slack,electrical,clocks -j 4 --out build/signoff/eco9d``), beside other work, in 85 min::
+
+    PASS  lvs          7 of 7 items passed, 422 s
+    PASS  electrical   13 of 13 items passed, 1300 s
+    PASS  parasitics   3 of 3 items passed, 1302 s
+    PASS  slack        39 of 39 items passed, 1304 s
+    PASS  clocks       16 of 16 items passed, 2415 s
+    PASS  routing      6 of 6 items passed, 4364 s
+    PASS  drc          3 of 3 items passed, 5116 s
+    figures: wire_length_um=9.0159e+05 period_ns=1.176 setup_slack_ns=0.026518 hold_slack_ns=0.003244
+    SIGNOFF PARTIAL pdaf_wsched (not signed off): 7 passed; not applicable: antenna; not run: lock, design, ...
+
+Sign-off's routing check found none of the corner spacing markers that it had reported on run 9c, so the reroutes of the stage's rounds hold, and the slacks equal the stage's own report (setup +26.5 ps, hold +3.2 ps). The ECO stage of commit 5cf6ad0 therefore hands on a database that passes sign-off's routing, DRC, LVS, slack, electrical and clock checks. The other checks were not run on it, and its RTL, synthesis and placement are run 9's, not those of a later commit. The DRC deck ran on 111 of the die's 552 windows.
