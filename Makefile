@@ -230,9 +230,10 @@ checks: $(OUT)/final.gds
 	echo "checks: PASS"
 
 # Hand-off views from the routed database: GDS, abstract, netlists, one timing
-# model and one parasitics file per corner, and the constraints by mode. Each
-# corner is written in a session of its own, from the SDC without its port
-# driving cells. The views are then read back into the tools that use them.
+# model and one parasitics file per corner, and the constraints by mode and
+# corner. Each corner is written in a session of its own, the timing model from
+# the SDC without its port driving cells. The views are then read back into the
+# tools that use them.
 VIEWS := $(BUILD)/views
 .PHONY: views
 views: $(OUT)/final.gds
@@ -244,8 +245,12 @@ views: $(OUT)/final.gds
 			$(OPENROAD) scripts/write_views.tcl || exit 1; \
 	done
 	rm -f $(VIEWS)/func_no_driving_cell.sdc
-	cp constraints/func.sdc $(VIEWS)/pdaf_wsched_func.sdc
-	cp constraints/shift.sdc $(VIEWS)/pdaf_wsched_shift.sdc
+	for mode in func shift; do \
+		for pair in SS:slow TT:typical FF:fast; do \
+			DESIGN_ODB=$(OUT)/final.odb MODE=$$mode CORNER=$${pair%%:*} SPEF=$(VIEWS)/pdaf_wsched_$${pair##*:}.spef \
+				VIEWS_DIR=$(VIEWS) $(OPENROAD) scripts/write_handoff_sdc.tcl || exit 1; \
+		done; \
+	done
 	$(MAKE) --no-print-directory check-views
 
 # Read the views back: LEF and netlists into OpenROAD, each timing model with

@@ -15,7 +15,8 @@ failed=0
 expected="pdaf_wsched.gds pdaf_wsched.lef pdaf_wsched.v pdaf_wsched_power.v
   pdaf_wsched_slow.lib pdaf_wsched_typical.lib pdaf_wsched_fast.lib
   pdaf_wsched_slow.spef pdaf_wsched_typical.spef pdaf_wsched_fast.spef
-  pdaf_wsched_func.sdc pdaf_wsched_shift.sdc"
+  pdaf_wsched_func_slow.sdc pdaf_wsched_func_typical.sdc pdaf_wsched_func_fast.sdc
+  pdaf_wsched_shift_slow.sdc pdaf_wsched_shift_typical.sdc pdaf_wsched_shift_fast.sdc"
 for name in $expected; do
   if [ ! -s "$views/$name" ]; then
     echo "FAIL $views/$name is missing or empty"
@@ -56,7 +57,7 @@ for pair in SS:slow TT:typical FF:fast; do
   for mode in func shift; do
     label=sta_${suffix}_$mode
     read_back "$label" env LIBERTY="$views/pdaf_wsched_$suffix.lib" NETLIST="$views/pdaf_wsched.v" \
-      SDC="$views/pdaf_wsched_$mode.sdc" MODE=$mode CORNER=$corner WORK_DIR="$out" \
+      SDC="$views/pdaf_wsched_${mode}_$suffix.sdc" MODE=$mode CORNER=$corner WORK_DIR="$out" \
       sta -no_init -exit -threads "$threads" scripts/read_model.tcl
     # A port that the model lacks is only a warning to OpenSTA
     if grep -E "port '[^']*' not found" "$out/$label.log"; then
