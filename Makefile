@@ -252,12 +252,19 @@ views: $(OUT)/final.gds
 		done; \
 	done
 	$(MAKE) --no-print-directory check-views
+	$(MAKE) --no-print-directory check-handoff-sdc
 
 # Read the views back: LEF and netlists into OpenROAD, each timing model with
 # each mode's SDC into OpenSTA, the parasitics with the netlist, GDS into KLayout
 .PHONY: check-views
 check-views:
 	THREADS=$(NUM_CORES) scripts/check_views.sh $(VIEWS)
+
+# Hand-off constraints read back into OpenSTA with the final netlist, and
+# compared slack by slack with the block's own on the final database
+.PHONY: check-handoff-sdc
+check-handoff-sdc:
+	THREADS=$(NUM_CORES) scripts/check_handoff_sdc.sh $(OUT)/final.odb $(VIEWS)
 
 # Port paths of each timing model against the block's own, on the final
 # database with the views' parasitics, and the clock arrival at the port registers
