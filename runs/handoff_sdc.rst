@@ -145,7 +145,7 @@ The check was shown to fail on a hand-off file with one budget changed. In a cop
     FAIL func_SS: 199 slacks differ by more than 0.01 ps
     check_handoff_sdc: FAIL
 
-The read-back also refuses a file that still sources the sign-off helper (``FAIL constraints/func.sdc mentions /opt/signoff``).
+The read-back also refuses a file that still sources the sign-off tool's script (``FAIL constraints/func.sdc mentions /opt/signoff``).
 
 ``scripts/check_views.sh`` ran on the scratch views folder with the six new files and passed in 122 s at one thread. Each timing model was read with its own corner's file of each mode.
 

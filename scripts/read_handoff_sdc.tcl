@@ -14,7 +14,7 @@ set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "$views/pdaf_wsched_${mo
 set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
 set library_dir $flow_home/platforms/asap7/lib/NLDM
 
-# Refuse a file that would lean on the sign-off helper
+# Refuse a file that would lean on the sign-off tool's script
 set source_file [open $sdc]
 set text [read $source_file]
 close $source_file

@@ -161,7 +161,7 @@ foreach item $items {
     continue
   }
 
-  # Drop the helper and keep the clock behind each of its results
+  # Drop sdc.tcl and keep the clock behind each of its results
   if {$text eq "source /opt/signoff/sdc.tcl"} {
     lappend output "# Each port delay below counts from the clock edge at the port, with the clock arrival at the"
     lappend output "# reference register at this corner taken in: added at an input and taken off at an output,"
@@ -255,7 +255,7 @@ lappend output "# The delays above hold only with the extracted clock tree and o
 lappend output "set_propagated_clock \[all_clocks\]"
 lappend output "set_operating_conditions -analysis_type on_chip_variation"
 
-# Refuse anything that still needs the sign-off helper or the mode variable
+# Refuse anything that still needs sdc.tcl or the mode variable
 set text [join $output "\n"]
 foreach word {at_mean_arrival mean_clock_arrival reference_pin /opt/signoff SIGNOFF_MODE clock_tree_built} {
   if {[string first $word $text] >= 0} {
