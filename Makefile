@@ -229,10 +229,10 @@ checks: $(OUT)/final.gds
 	if [ $$failed -ne 0 ]; then echo "checks: FAIL"; exit 1; fi; \
 	echo "checks: PASS"
 
-# Hand-off views from the routed database: GDS, abstract, netlists, one timing
-# model and one parasitics file per corner, and the constraints by mode and
-# corner. Each corner is written in a session of its own, the timing model from
-# the SDC without its port driving cells. The views are then read back into the
+# Hand-off views from the routed database: GDS, abstract, netlists, an early
+# and a late timing model per mode and corner, one parasitics file per corner,
+# and the constraints by mode and corner. Each model and each constraints file
+# is written in a session of its own. The views are then read back into the
 # tools that use them.
 VIEWS := $(BUILD)/views
 .PHONY: views
@@ -240,11 +240,12 @@ views: $(OUT)/final.gds
 	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
 	cp $(OUT)/final.gds $(VIEWS)/pdaf_wsched.gds
 	DESIGN_ODB=$(OUT)/final.odb VIEWS_DIR=$(VIEWS) $(OPENROAD) scripts/write_abstract.tcl
-	for corner in SS TT FF; do \
-		DESIGN_ODB=$(OUT)/final.odb CORNER=$$corner SPEF=$(VIEWS)/pdaf_wsched_slow.spef VIEWS_DIR=$(VIEWS) \
-			$(OPENROAD) scripts/write_views.tcl || exit 1; \
+	for mode in func shift; do \
+		for corner in SS TT FF; do \
+			DESIGN_ODB=$(OUT)/final.odb MODE=$$mode CORNER=$$corner SPEF=$(VIEWS)/pdaf_wsched_slow.spef \
+				VIEWS_DIR=$(VIEWS) $(OPENROAD) scripts/write_views.tcl || exit 1; \
+		done; \
 	done
-	rm -f $(VIEWS)/func_no_driving_cell.sdc
 	for mode in func shift; do \
 		for pair in SS:slow TT:typical FF:fast; do \
 			DESIGN_ODB=$(OUT)/final.odb MODE=$$mode CORNER=$${pair%%:*} SPEF=$(VIEWS)/pdaf_wsched_$${pair##*:}.spef \
@@ -266,8 +267,9 @@ check-views:
 check-handoff-sdc:
 	THREADS=$(NUM_CORES) scripts/check_handoff_sdc.sh $(OUT)/final.odb $(VIEWS)
 
-# Port paths of each timing model against the block's own, on the final
-# database with the views' parasitics, and the clock arrival at the port registers
+# Every port of each timing model against the block, on the final database
+# with the views' parasitics, in both modes at every corner, and the models'
+# clock tree path arcs against the block's register clock arrival
 .PHONY: compare-model
 compare-model:
 	THREADS=$(NUM_CORES) VIEWS_DIR=$(VIEWS) scripts/compare_timing_model.sh $(OUT)/final.odb

@@ -13,7 +13,7 @@ failed=0
 
 # Check that every view is there and not empty
 expected="pdaf_wsched.gds pdaf_wsched.lef pdaf_wsched.v pdaf_wsched_power.v
-  pdaf_wsched_slow.lib pdaf_wsched_typical.lib pdaf_wsched_fast.lib
+  $(for mode in func shift; do for suffix in slow typical fast; do echo pdaf_wsched_${mode}_${suffix}_{early,late}.lib; done; done)
   pdaf_wsched_slow.spef pdaf_wsched_typical.spef pdaf_wsched_fast.spef
   pdaf_wsched_func_slow.sdc pdaf_wsched_func_typical.sdc pdaf_wsched_func_fast.sdc
   pdaf_wsched_shift_slow.sdc pdaf_wsched_shift_typical.sdc pdaf_wsched_shift_fast.sdc"
@@ -50,13 +50,13 @@ for view in lef pdaf_wsched.v pdaf_wsched_power.v; do
     openroad -no_init -exit -threads "$threads" scripts/read_views.tcl
 done
 
-# Timing models with each mode's constraints into OpenSTA
+# Timing models with their mode's constraints into OpenSTA
 for pair in SS:slow TT:typical FF:fast; do
   corner=${pair%%:*}
   suffix=${pair##*:}
   for mode in func shift; do
-    label=sta_${suffix}_$mode
-    read_back "$label" env LIBERTY="$views/pdaf_wsched_$suffix.lib" NETLIST="$views/pdaf_wsched.v" \
+    label=sta_${mode}_$suffix
+    read_back "$label" env MODEL="$views/pdaf_wsched_${mode}_$suffix" NETLIST="$views/pdaf_wsched.v" \
       SDC="$views/pdaf_wsched_${mode}_$suffix.sdc" MODE=$mode CORNER=$corner WORK_DIR="$out" \
       sta -no_init -exit -threads "$threads" scripts/read_model.tcl
     # A port that the model lacks is only a warning to OpenSTA

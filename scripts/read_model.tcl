@@ -1,6 +1,6 @@
 # Timing model with the constraints of one mode
 
-foreach name {LIBERTY NETLIST SDC MODE CORNER WORK_DIR} {
+foreach name {MODEL NETLIST SDC MODE CORNER WORK_DIR} {
   if {![info exists ::env($name)]} {
     puts "FAIL $name is not set"
     exit 1
@@ -43,10 +43,17 @@ puts $target "endmodule"
 close $target
 
 # Read the model, the wrapper and the mode's constraints as sign-off does
-# The buffer library of the corner gives the ports' driving cell.
+# The buffer library of the corner gives the ports' driving cell. The model's
+# late library serves the late analysis and its early library the early one.
 set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
 read_liberty $flow_home/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_RVT_$::env(CORNER)_nldm_220122.lib.gz
-read_liberty $::env(LIBERTY)
+foreach {side bound} {late -max early -min} {
+  if {![file exists $::env(MODEL)_$side.lib]} {
+    puts "FAIL no $::env(MODEL)_$side.lib"
+    exit 1
+  }
+  read_liberty $bound $::env(MODEL)_$side.lib
+}
 read_verilog $wrapper
 link_design pdaf_wsched_top
 set ::SIGNOFF_MODE $::env(MODE)
@@ -75,4 +82,4 @@ set_propagated_clock [all_clocks]
 set_operating_conditions -analysis_type on_chip_variation
 
 # Report the ports
-puts "model: $::env(MODE) $::env(CORNER), [llength [get_ports *]] ports, [llength [get_lib_pins -of_objects [get_lib_cells */pdaf_wsched]]] model pins"
+puts "model: $::env(MODE) $::env(CORNER), [llength [get_ports *]] ports, [llength [get_lib_pins -of_objects [get_lib_cells [file tail $::env(MODEL)]_late/pdaf_wsched]]] pins in each of its two libraries"

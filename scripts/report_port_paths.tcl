@@ -1,7 +1,7 @@
-# Port paths of the block or of its timing model
+# Port windows of the block or of its timing model
 
-# Read the model when LIBERTY is set, else the routed database with its parasitics
-if {[info exists ::env(LIBERTY)]} {
+# Read the model when MODEL is set, else the routed database with its parasitics
+if {[info exists ::env(MODEL)]} {
   source [file dirname [info script]]/read_model.tcl
   set source_name model
   set corner $::env(CORNER)
@@ -10,104 +10,113 @@ if {[info exists ::env(LIBERTY)]} {
   source [file dirname [info script]]/timing_session.tcl
   set source_name block
 }
+source [file dirname [info script]]/port_pins.tcl
+sta::worst_slack_cmd max
+sta::worst_slack_cmd min
 
-# Port groups by interface
-set input_groups {
-  ph_in {ph_valid ph_data* ph_row* ph_col*}
-  dsc_in {dsc_valid dsc_data*}
-  res_ready {res_ready}
-  ring_in {ring_in_valid ring_in_data*}
-  scan_in_clk {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}
-  scan_in_ring {scan_in[8]}
-}
-set output_groups {
-  ph_ready {ph_ready}
-  dsc_ready {dsc_ready}
-  res_out {res_valid res_data*}
-  ring_out {ring_out_valid ring_out_data*}
-  scan_out_clk {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}
-  scan_out_ring {scan_out[8]}
-}
-
-# Worst path end of a set, by slack
-proc worst_end {path_ends} {
-  set worst ""
-  foreach path_end $path_ends {
-    if {$worst eq "" || [get_property $path_end slack] < [get_property $worst slack]} {
-      set worst $path_end
-    }
+# Times at every port from the clock edge at the clock source
+# An input gives the latest arrival that meets setup and the earliest that
+# meets hold, an output its latest and earliest change, each for a rising and
+# a falling edge at the port. An input without a clocked input delay gives no
+# window: the resets are bounded from the pin inside the block instead.
+set clock_ports [lmap clock [all_clocks] {get_full_name [lindex [get_property $clock sources] 0]}]
+set inputs 0
+set outputs 0
+foreach port [concat [all_inputs] [all_outputs]] {
+  set name [get_full_name $port]
+  if {$name in $clock_ports || $name in {VDD VSS}} {
+    continue
   }
-  return $worst
-}
-
-# Report times at the ports from the clock edge at the clock pin
-# This takes the block's reference at the mean register arrival out of the
-# comparison. An input gives the latest arrival that meets setup and the
-# earliest that meets hold, an output its latest and earliest change.
-foreach {direction groups} [list input $input_groups output $output_groups] {
-  foreach {group patterns} $groups {
-    set ports [get_ports $patterns]
-    foreach {check delay} {setup max hold min} {
-      if {$direction eq "input"} {
-        set path_ends [find_timing_paths -from $ports -path_delay $delay -group_path_count 100 -endpoint_path_count 1]
+  set port_pin [sta::get_port_pin $port]
+  set direction [get_property $port direction]
+  set checks [expr {$direction eq "input" ? {setup hold} : {latest earliest}}]
+  set reason ""
+  if {$direction eq "input" && [llength [port_loads $port_pin]] == 0} {
+    set reason unconnected
+  } elseif {[sta::pin_case_logic_value $port_pin] ne "X"} {
+    set reason constant
+  } elseif {[llength [launch_clocks $port_pin]] == 0} {
+    set reason unclocked
+  }
+  foreach check $checks {
+    foreach rf {rise fall} {
+      set time INF
+      if {$reason eq ""} {
+        switch $check {
+          setup {
+            set slack [get_property $port_pin slack_max_$rf]
+            if {[finite $slack]} {
+              set time [expr {[get_property $port_pin arrival_max_$rf] + $slack}]
+            }
+          }
+          hold {
+            set slack [get_property $port_pin slack_min_$rf]
+            if {[finite $slack]} {
+              set time [expr {[get_property $port_pin arrival_min_$rf] - $slack}]
+            }
+          }
+          latest {
+            set time [get_property $port_pin arrival_max_$rf]
+          }
+          earliest {
+            set time [get_property $port_pin arrival_min_$rf]
+          }
+        }
+      }
+      if {[finite $time]} {
+        puts [format "port %s %s %s %s %s %s %.3f" $source_name $mode $corner $name $check $rf $time]
       } else {
-        set path_ends [find_timing_paths -to $ports -path_delay $delay -group_path_count 100 -endpoint_path_count 1]
+        puts [format "port %s %s %s %s %s %s none %s" $source_name $mode $corner $name $check $rf \
+          [expr {$reason eq "" ? "untimed" : $reason}]]
       }
-      set path_end [worst_end $path_ends]
-      if {$path_end eq ""} {
-        puts [format "port %s %s %s %-14s %-5s none" $source_name $mode $corner $group $check]
-        continue
-      }
-      set slack [get_property $path_end slack]
-      set points [get_property $path_end points]
-      if {$direction eq "input"} {
-        set arrival [get_property [lindex $points 0] arrival]
-        set time [expr {$check eq "setup" ? $arrival + $slack : $arrival - $slack}]
-      } else {
-        set time [get_property [lindex $points end] arrival]
-      }
-      puts [format "port %s %s %s %-14s %-5s %8.1f slack %8.1f %s" $source_name $mode $corner $group $check \
-        $time $slack [get_full_name [get_property $path_end endpoint]]]
     }
   }
+  incr [expr {$direction eq "input" ? "inputs" : "outputs"}]
 }
+puts "ports: $source_name $mode $corner, $inputs inputs and $outputs outputs reported"
 
-# Clock arrival at the port registers, in the block only
-if {$source_name eq "block" && $mode eq "func"} {
-  set registers {}
-  foreach {group patterns} $input_groups {
-    foreach path_end [find_timing_paths -from [get_ports $patterns] -path_delay max \
-        -group_path_count 100000 -endpoint_path_count 1] {
-      dict set registers [get_full_name [get_cells -of_objects [get_property $path_end endpoint]]] 1
-    }
-  }
-  foreach {group patterns} $output_groups {
-    foreach path_end [find_timing_paths -to [get_ports $patterns] -path_delay max \
-        -group_path_count 100000 -endpoint_path_count 100 -unique_paths_to_endpoint] {
-      set start [get_property $path_end startpoint]
-      if {![get_property $start is_port]} {
-        dict set registers [get_full_name [get_cells -of_objects $start]] 1
+# Clock arrival at the registers against the model's clock tree path arcs
+# The block gives the earliest early and latest late arrival over its
+# register clock pins. The model gives its clock pin's arrival plus its
+# min_clock_tree_path and max_clock_tree_path arcs, read from its libraries.
+foreach clock [all_clocks] {
+  set clock_name [get_name $clock]
+  set port_name [get_full_name [lindex [get_property $clock sources] 0]]
+  foreach rf {rise fall} {
+    if {$source_name eq "block"} {
+      set early {}
+      set late {}
+      foreach pin [all_registers -clock $clock_name -clock_pins] {
+        set value [get_property $pin arrival_min_$rf]
+        if {[finite $value]} {
+          lappend early $value
+        }
+        set value [get_property $pin arrival_max_$rf]
+        if {[finite $value]} {
+          lappend late $value
+        }
+      }
+      if {[llength $early] == 0 || [llength $late] == 0} {
+        puts "FAIL $clock_name reaches no register clock pin"
+        exit 1
+      }
+      set low [tcl::mathfunc::min {*}$early]
+      set high [tcl::mathfunc::max {*}$late]
+    } else {
+      set pin [get_pins u_macro/$port_name]
+      foreach {bound side type} {low early min_clock_tree_path high late max_clock_tree_path} {
+        set source [open $::env(MODEL)_$side.lib]
+        set text [read $source]
+        close $source
+        set pattern "pin\\(\"$port_name\"\\).*?timing_type : $type;.*?cell_$rf\\(scalar\\)\[^\"\]*\"(\[-0-9.\]+)\""
+        if {![regexp $pattern $text -> arc]} {
+          puts "FAIL no $type cell_$rf arc at $port_name in $::env(MODEL)_$side.lib"
+          exit 1
+        }
+        set arrival [get_property $pin [expr {$side eq "early" ? "arrival_min_$rf" : "arrival_max_$rf"}]]
+        set $bound [expr {$arrival + $arc}]
       }
     }
-  }
-  foreach clock [all_clocks] {
-    set clock_name [get_name $clock]
-    set late {}
-    set early {}
-    foreach pin [all_registers -clock $clock_name -clock_pins] {
-      if {![dict exists $registers [get_full_name [get_cells -of_objects $pin]]]} {
-        continue
-      }
-      lappend late [get_property $pin arrival_max_rise]
-      lappend early [get_property $pin arrival_min_rise]
-    }
-    if {[llength $late] == 0} {
-      puts "FAIL $clock_name reaches no port register"
-      exit 1
-    }
-    puts [format "port_clock %s %s: %d port registers, late %.1f / %.1f / %.1f ps, early %.1f / %.1f / %.1f ps (min / mean / max)" \
-      $clock_name $corner [llength $late] \
-      [tcl::mathfunc::min {*}$late] [expr {[tcl::mathop::+ {*}$late] / [llength $late]}] [tcl::mathfunc::max {*}$late] \
-      [tcl::mathfunc::min {*}$early] [expr {[tcl::mathop::+ {*}$early] / [llength $early]}] [tcl::mathfunc::max {*}$early]]
+    puts [format "tree %s %s %s %s %s %.3f %.3f" $source_name $mode $corner $clock_name $rf $low $high]
   }
 }

@@ -50,34 +50,7 @@ set ::SIGNOFF_MODE $mode
 set ::env(SIGNOFF_MODE) $mode
 # TREE_BUILT=1 propagates the clocks of a built but unrouted tree as well
 set ::clock_tree_built [expr {$routed > 0 || ([info exists ::env(TREE_BUILT)] && $::env(TREE_BUILT) eq "1")}]
-# Hand-off views are written from the SDC without its port driving cells,
-# which write_timing_model would otherwise count into every arc
-if {[info exists ::env(NO_DRIVING_CELL)]} {
-  set source_file [open constraints/$mode.sdc]
-  set text [read $source_file]
-  close $source_file
-  set kept {}
-  set dropped 0
-  foreach line [split $text "\n"] {
-    if {[regexp {^\s*set_driving_cell\s} $line]} {
-      incr dropped
-    } else {
-      lappend kept $line
-    }
-  }
-  if {$dropped == 0} {
-    puts "FAIL no set_driving_cell line found in constraints/$mode.sdc"
-    exit 1
-  }
-  set filtered [file join [file dirname $spef] ${mode}_no_driving_cell.sdc]
-  set filtered_file [open $filtered w]
-  puts $filtered_file [join $kept "\n"]
-  close $filtered_file
-  puts "timing session: $dropped set_driving_cell line(s) left out for the views"
-  source $filtered
-} else {
-  source constraints/$mode.sdc
-}
+source constraints/$mode.sdc
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
