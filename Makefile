@@ -270,9 +270,13 @@ check-handoff-sdc:
 # Every port of each timing model against the block, on the final database
 # with the views' parasitics, in both modes at every corner, and the models'
 # clock tree path arcs against the block's register clock arrival
-.PHONY: compare-model
+.PHONY: compare-model compare-model-fail
 compare-model:
 	THREADS=$(NUM_CORES) VIEWS_DIR=$(VIEWS) scripts/compare_timing_model.sh $(OUT)/final.odb
+
+# Show that the comparison fails on a model with one arc moved
+compare-model-fail:
+	THREADS=$(NUM_CORES) VIEWS_DIR=$(VIEWS) scripts/compare_timing_model_fail.sh $(OUT)/final.odb
 
 .PHONY: signoff
 # Run the project checks beside the sign-off command (run 9 ran them after it,
