@@ -11,6 +11,8 @@ if {[info exists ::env(MODEL)]} {
   set source_name block
 }
 source [file dirname [info script]]/port_pins.tcl
+
+# Time every pin
 sta::worst_slack_cmd max
 sta::worst_slack_cmd min
 
