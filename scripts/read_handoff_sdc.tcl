@@ -11,8 +11,6 @@ set corner $::env(CORNER)
 set mode $::env(MODE)
 set suffix [dict get {SS slow TT typical FF fast} $corner]
 set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "$views/pdaf_wsched_${mode}_$suffix.sdc"}]
-set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
-set library_dir $flow_home/platforms/asap7/lib/NLDM
 
 # Refuse a file that would lean on the sign-off tool's script
 set source_file [open $sdc]
@@ -25,14 +23,8 @@ foreach word {/opt/signoff at_mean_arrival SIGNOFF_MODE} {
   }
 }
 
-# Read every Vt flavour of the corner, and the SRAM's only view
-foreach flavour {L R SL} {
-  foreach {family date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
-    read_liberty $library_dir/asap7sc7p5t_${family}_${flavour}VT_${corner}_nldm_${date}.lib.gz
-  }
-  read_liberty $library_dir/asap7sc7p5t_SEQ_${flavour}VT_${corner}_nldm_220123.lib
-}
-read_liberty $library_dir/fakeram_256x64.lib
+# Read the corner's libraries
+source [file join [file dirname [info script]] corner_libraries.tcl]
 
 # Link the final netlist, constrain it and annotate it
 read_verilog $views/pdaf_wsched.v

@@ -15,17 +15,9 @@ set mode $::env(MODE)
 set spef $::env(SPEF)
 set root [file normalize [file join [file dirname [info script]] ..]]
 set source_name constraints/$mode.sdc
-set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
-set library_dir $flow_home/platforms/asap7/lib/NLDM
 
-# Read every Vt flavour of the corner, and the SRAM's only view
-foreach flavour {L R SL} {
-  foreach {family date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
-    read_liberty $library_dir/asap7sc7p5t_${family}_${flavour}VT_${corner}_nldm_${date}.lib.gz
-  }
-  read_liberty $library_dir/asap7sc7p5t_SEQ_${flavour}VT_${corner}_nldm_220123.lib
-}
-read_liberty $library_dir/fakeram_256x64.lib
+# Read the corner's libraries
+source [file join [file dirname [info script]] corner_libraries.tcl]
 read_db $::env(DESIGN_ODB)
 
 # Read the parasitics ahead of the constraints as well
