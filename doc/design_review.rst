@@ -103,3 +103,68 @@ Second review
      - high
      - A row is announced only after the previous row's complete bit is visible. A window that becomes ready in the announce cycle wins and the writer waits.
      - Bench run ``stream``. Unit test ``tests/unit/sched``.
+
+Hand-off review of release 1.0
+------------------------------
+
+These findings came from reading release 1.0's hand-off views against the block and from rebuilding the release on a machine of the same size.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The timing models let an input arrive 24.0 to 40.0 ps later (setup) and change 19.9 to 31.2 ps earlier (hold) than the block allows at SS, and their clock tree path arcs lie 33 to 47 ps below the block's register clock range (run 12). ``write_timing_model`` sets the constraints' derates aside, and the views were written without the clock pin's driving cell.
+     - high
+     - The model writer keeps the tool's model as a skeleton only and computes every arc from the block's derated timing graph with the mode's constraints in full, with a guard of a quarter of the boundary net delays for the lumped pin load.
+     - ``make compare-model``, every port in both modes at SS, TT and FF, failing outside 0 to 25 ps on the safe side or with a tree arc outside the register range. ``make compare-model-fail``.
+   * - H2
+     - An output's latest change in the model comes 6.9 to 9.8 ps before the block's, and its earliest change 12.8 to 18.3 ps after it at SS, since one Liberty arc carries the latest path for the early analysis as well.
+     - high
+     - Each mode and corner has an early and a late library, read as the minimum and maximum library.
+     - ``make compare-model``, as H1.
+   * - H3
+     - ``ph_ready``, ``dsc_ready``, ``res_valid`` and ``ring_out_valid`` are their register ANDed with the reset register, so each has two startpoints, and the model's earliest change at them comes 73.4 to 255.6 ps after the block's.
+     - high
+     - Each of the four ports comes straight from its own register, which the reset register clears asynchronously (commit 8917d94). The four registers stay off the scan chains.
+     - Bench run ``resets``, ``scripts/check_reset_x.sh``, ``scripts/check_reset_release.sh``, ``scripts/check_reset_ports.tcl``, the floorplan check's count of the four registers, and ``make compare-model`` on the next release run.
+   * - H4
+     - The views' SDC sources the sign-off tool's script to find the mean clock arrival, which a chip team's tools do not have.
+     - medium
+     - ``make views`` writes each mode's SDC per corner with the port budgets resolved to numbers on the final database.
+     - ``make check-handoff-sdc``: every endpoint's and port's slack in OpenSTA equals the block's own within 0.01 ps (``runs/handoff_sdc.rst``).
+   * - H5
+     - The detailed router peaks at 46 GB on a 48 GB machine, so a release rebuild can fail for lack of memory and nothing can run beside it.
+     - high
+     - Open. Each finished worker keeps its checker's copy of the shapes around it until its batch ends, most of them the 4.46 million M1-M2 rail cuts. Allocator settings and thread count do not lower the peak. Fewer rail cuts are the next attempt.
+     - ``runs/route_memory.rst``.
+   * - H6
+     - The ECO stage of commit 5cf6ad0, which runs its rounds in child sessions, had not handed a database on to the final stage and sign-off.
+     - medium
+     - None needed.
+     - Run 9e in ``runs/run9.rst``: sign-off's routing, DRC, LVS, parasitics, slack, electrical and clock checks pass on the final stage's output from the ECO stage's database.
+   * - H7
+     - The README told a user to check out tag ``v1.0``, which a clone of the repository does not have.
+     - low
+     - Releases are named by their commit.
+     - README, release sections.
+   * - H8
+     - The specification asks for the grant loop's SLVT share, which no report quoted.
+     - low
+     - ``scripts/check_grant_loop.tcl`` prints one summary line per corner with both slacks and the SLVT share, and fails on a cell of no known threshold flavour.
+     - ``make checks`` (timing targets).
+   * - H9
+     - ``scripts/check_reset_release.sh`` reported 35 ring releases in its progress line and 36 in its summary, because the progress line was printed before the last synchronizer released.
+     - low
+     - The bench counts a reset's releases only once both synchronizers have released, and fails unless every reset pulse gives one release in each domain that it resets.
+     - ``make checks``. Seen to fail on an RTL copy whose ring synchronizer also takes ``rst_n``.
+   * - H10
+     - The README's picture showed the viewer's heat-map and module colours without saying what they meant.
+     - low
+     - The picture script turns the overlays off, and the caption names the layers and their colours.
+     - ``scripts/save_layout_image.tcl``.
