@@ -3,16 +3,18 @@ Integration notes
 
 ``pdaf_wsched`` is delivered as one hard macro for ASAP7, placed once in the camera processor between the image front end and the subject-detection engine. This page gives what you need to place it, connect its supplies and signals, time it at the chip level and test it. Port functions and formats are in the interface page, and the reset and clock behaviour behind them in the specification.
 
-Every figure below names the run that produced it. Most come from run 12, the closing run of release 1.0, which is ``make NUM_CORES=12 signoff`` from a clean clone of commit ce6b6a9, with ``make views`` and ``make compare-model`` run on its final database beside the sign-off. Where run 12 gives no figure, the figure of run 8 or run 9 stays with its run's name, and the text says that it was not refreshed. Run 12 is signed off. Sign-off's verdict was ``SIGNOFF PASS pdaf_wsched: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``, and the project's own checks passed.
+Every figure below names the run that produced it, and all of them come from run 12, the closing run of release 1.0. Run 12 is ``make NUM_CORES=12 signoff`` from a clean clone of commit ce6b6a9. It is signed off. Sign-off's verdict was ``SIGNOFF PASS pdaf_wsched: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``, and the project's own checks passed.
+
+The views have changed since release 1.0, which shipped one timing model per corner and the block's constraints. ``make views`` now writes an early and a late timing model and a hand-off SDC file for each mode and corner, and the timing figures below come from these views, written from run 12's final database. The handshake port registers have also changed since release 1.0 (commit 8917d94, see Resets). Run 12's database still has the release 1.0 structure. Where a figure depends on it, the text says which structure it applies to.
 
 Views
 -----
 
-``make views`` writes the hand-off views from the final database into ``build/views`` and then reads each one back (``make check-views``). The views are built, never committed.
+``make views`` writes the hand-off views from the final database into ``build/views`` and then reads each one back. The views are built, never committed.
 
 .. list-table::
    :header-rows: 1
-   :widths: 32 68
+   :widths: 36 64
 
    * - File
      - Content
@@ -20,40 +22,40 @@ Views
      - Layout. The cell ``fakeram_256x64`` is empty, because the kit's SRAM has a LEF and a Liberty view but no layout. Your stream-out must merge the layout of the SRAM that replaces it.
    * - ``pdaf_wsched.lef``
      - Abstract with the outline, signal pins on M4 and M5, supply pins on M8 and M9, and an obstruction over the whole outline on M1 to M7 and on the implant layers.
-   * - ``pdaf_wsched_slow.lib``, ``pdaf_wsched_typical.lib``, ``pdaf_wsched_fast.lib``
-     - Timing models at the SS (0.63 V, 100 C), TT and FF corners of the kit's libraries, in the functional mode. ``VDD`` and ``VSS`` are pg_pins.
    * - ``pdaf_wsched.v``
      - Final netlist without supplies, fill, decap and tap cells, for timing and simulation.
    * - ``pdaf_wsched_power.v``
      - Final netlist with every cell and its ``VDD`` and ``VSS`` connections, for LVS.
-   * - ``pdaf_wsched_slow.spef``, ``pdaf_wsched_typical.spef``, ``pdaf_wsched_fast.spef``
-     - Parasitics of the final layout.
-   * - ``pdaf_wsched_func.sdc``, ``pdaf_wsched_shift.sdc``
-     - The block's constraints, functional and scan shift.
+   * - ``pdaf_wsched_<mode>_<corner>_early.lib``, ``pdaf_wsched_<mode>_<corner>_late.lib``
+     - Timing models, twelve files. Each mode (``func``, ``shift``) and corner (``slow``, ``typical``, ``fast``) has an early and a late library. ``VDD`` and ``VSS`` are pg_pins.
+   * - ``pdaf_wsched_<corner>.spef``
+     - Parasitics of the final layout, one file per corner.
+   * - ``pdaf_wsched_<mode>_<corner>.sdc``
+     - Hand-off constraints, six files, with the port delays given as numbers (see Port timing).
 
-Each timing model is written by ``scripts/write_views.tcl`` in an OpenROAD session with only its own corner loaded, because with several corners loaded the fast model would get the slow corner's clock-to-output delays. It is written from the functional constraints without their ``set_driving_cell`` line, since the tool would otherwise add the clock port's driving cell to every arc.
+The corners are those of the kit's libraries: ``slow`` is SS (0.63 V, 100 C), ``typical`` is TT (0.70 V) and ``fast`` is FF (0.77 V). The platform's extraction rules have one model and no corners. The three SPEF files therefore hold one and the same extraction, and only the cells' Liberty changes between corners.
 
-The platform's extraction rules have one model and no corners. The three SPEF files therefore hold one and the same extraction, written once from the final database and copied for each corner, and the read-back fails if they differ. Only the cells' Liberty changes between corners.
+To time the macro in your chip, read the kit's Liberty files of the corner and then the model pair of the mode and corner. Read the late library as the corner's maximum library and the early one as its minimum library (in OpenSTA, ``read_liberty -max`` and ``read_liberty -min``). Two libraries are needed because a Liberty arc holds one value, which a timer uses for its early and its late analysis alike. Use the functional pair in the functional mode and the shift pair in scan shift.
 
-The constraints source the sign-off tool's ``sdc.tcl`` for ``at_mean_arrival``. Inside the block this makes every port budget count from the mean clock arrival at the registers. With the timing model, which has no registers, the budgets count from the clock pin instead, so the block's SDC gives no meaningful slack on the model. Use your own chip constraints with the model.
+To time the block itself, for example against your budgets, read the corner's Liberty files and ``pdaf_wsched.v``, then the hand-off SDC file of the mode and corner, and then the corner's SPEF. The SPEF must come after the constraints, because OpenSTA keeps the reduced nets that it made before a ``set_load``.
 
-The read-back loads the abstract and both netlists into OpenROAD with the kit's LEFs, each timing model with each mode's constraints into OpenSTA, the slow SPEF with the netlist into OpenSTA, and the GDS into KLayout. It fails on a missing or empty view, on a nonzero exit or an error line of any tool, on a constraint that names a port the model lacks, and on SPEF files that differ. On run 12, ``make NUM_CORES=3 views`` built the views in 13 min 36 s and the read-back reported ``check_views: PASS``::
+The read-back (``make check-views``) loads the abstract and both netlists into OpenROAD with the kit's LEFs, each model pair with its corner's hand-off file of the same mode into OpenSTA, the slow SPEF with the netlist into OpenSTA, and the GDS into KLayout. It fails on a missing or empty view, on a nonzero exit or an error line of any tool, on a constraint that names a port that the model lacks, and on SPEF files that differ. On run 12's views, ``scripts/check_views.sh`` at two threads reported ``check_views: PASS`` in 1 min 41 s. The GDS read back as 451.008 x 114.750 um with 246 cells on 45 layers, with ``fakeram_256x64`` as its only empty cell, and the other views as follows::
 
     read back: abstract 451.008 x 114.750 um, 277 pins, 13 obstruction shapes
     read back: pdaf_wsched.v, 124701 instances, 125352 nets, 275 ports
     read back: pdaf_wsched_power.v, 317035 instances, 125354 nets, 277 ports
+    model: func SS, 275 ports, 284 pins in each of its two libraries
+    model: shift SS, 275 ports, 284 pins in each of its two libraries
     read back: pdaf_wsched_slow.spef on pdaf_wsched.v, 125361 nets
-    read back: build/views/pdaf_wsched.gds, cell pdaf_wsched, 451.008 x 114.750 um from (0.000, 0.000), 246 cells, 45 layers
-    read back: empty cells fakeram_256x64
 
-The read-back was also shown to fail on a damaged view. With run 9's abstract cut to its first 20,000 bytes, the same step stopped on ``[ERROR ODB-0292]`` and ``make check-views`` exited with status 2. That test was not repeated on run 12.
+The read-back was also seen to fail on a damaged view. With run 12's abstract cut to its first 20,000 bytes, OpenROAD stopped on ``[ERROR ODB-0292]`` and the read-back ended with ``check_views: FAIL`` and exit status 1.
 
 Placement
 ---------
 
 The macro is a strip four times as long as it is tall. Place it in R0, with its long edges east-west, the image front end to the north and the subject-detection engine to the south. The outline is 451.008 x 114.750 um, fixed at RTL freeze. The block keeps its own cells 1.08 um inside the outline, so the outline can abut its neighbours.
 
-Signal pins are 0.024 um wide, reach 0.24 um into the outline and stand 1.152 um apart (run 8's abstract). They lie on M5 at the north and south edges and on M4 at the east and west edges. The positions below are the pins' lower coordinates along their edge, read back from run 12's abstract, and they are the same as run 8's:
+Signal pins are 0.024 um wide, reach 0.24 um into the outline and stand 1.152 um apart. They lie on M5 at the north and south edges and on M4 at the east and west edges. The positions below are the pins' lower coordinates along their edge. All of these figures were read from run 12's abstract:
 
 .. list-table::
    :header-rows: 1
@@ -105,7 +107,7 @@ The abstract obstructs M1 to M7 over the whole outline, so no chip wiring can cr
 Power
 -----
 
-The block has one supply pair, ``VDD`` and ``VSS``, at the kit's 0.7 V. Its pins are the straps of its own grid, all 1.6 um wide. The counts, layers and positions below were read back from run 12's abstract, and the extents along the straps from run 8's, which were not read again:
+The block has one supply pair, ``VDD`` and ``VSS``, at the kit's 0.7 V. Its pins are the straps of its own grid, all 1.6 um wide. The counts, layers, positions and extents below were read from run 12's abstract:
 
 .. list-table::
    :header-rows: 1
@@ -162,35 +164,49 @@ Clocks
 
 ``clk`` (1.176 ns, 850 MHz) enters at the south edge and ``ring_clk`` (5 ns, 200 MHz) at the west edge. They are asynchronous to each other. The block contains every synchronizer between them, and its constraints bound each crossing to 1.0 ns. The timing models have no arc between the two clocks, so you can declare them asynchronous in the chip constraints.
 
-Each model carries the block's insertion delay as its ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, and its setup, hold and clock-to-output arcs include it. Time the macro with propagated clocks. With an ideal clock OpenSTA takes the macro's registers as clocked at the edge itself and moves every arc of the model back by the insertion delay.
+Each model carries the block's clock tree as its ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, and its setup, hold and clock-to-output arcs include the insertion delay. Time the macro with propagated clocks. With an ideal clock OpenSTA takes the macro's registers as clocked at the edge itself and moves the model's arcs back by the insertion delay.
 
-To balance your tree against the macro, use the clock arrival inside the block. These are run 12's figures, all from its final database with extracted parasitics. The first two rows are the insertion delays that run 12's timing models carry for a rising edge at the clock pin. The next three come from the project's clock check, which takes the midpoint of early and late arrival with the constraints' derates over the 18,892 core registers and the 391 ring registers. The last is sign-off's mean, which is the reference for the port budgets.
+To balance your tree against the macro, use the clock arrival inside the block. The table gives run 12's figures for a rising edge, all from its final database with extracted parasitics. The first two rows are the block's register range as ``make compare-model`` measures it, that is the earliest early and the latest late arrival over the register clock pins, with the constraints' 5% derates and the driving cell at the clock pin. The next two are the same range through the model in OpenSTA, the clock pin's arrival plus the model's arcs. The next three come from the project's clock check, which takes the late arrival alone over the 18,892 core registers and the 391 ring registers. The last is sign-off's mean, which is the reference for the port budgets.
 
 .. list-table::
    :header-rows: 1
    :widths: 22 13 13 13 13 13 13
 
-   * - Figure (ps), run 12
+   * - Clock arrival (ps), run 12
      - ``clk`` SS
      - ``clk`` TT
      - ``clk`` FF
      - ``ring_clk`` SS
      - ``ring_clk`` TT
      - ``ring_clk`` FF
-   * - Model's ``min_clock_tree_path``
-     - 293.1
-     - 221.2
-     - 180.6
-     - 362.6
-     - 278.8
-     - 230.9
-   * - Model's ``max_clock_tree_path``
-     - 350.5
-     - 269.8
-     - 227.7
-     - 397.0
-     - 306.9
-     - 255.7
+   * - Earliest register, block
+     - 290.1
+     - 218.0
+     - 177.2
+     - 356.4
+     - 272.9
+     - 225.2
+   * - Latest register, block
+     - 383.8
+     - 293.8
+     - 246.3
+     - 432.9
+     - 332.8
+     - 275.9
+   * - Earliest register, model
+     - 292.2
+     - 219.4
+     - 178.3
+     - 358.5
+     - 274.4
+     - 226.2
+   * - Latest register, model
+     - 381.4
+     - 292.0
+     - 245.0
+     - 430.5
+     - 331.1
+     - 274.5
    * - Earliest register, clock check
      - 335.5
      - 251.1
@@ -220,68 +236,12 @@ To balance your tree against the macro, use the clock arrival inside the block. 
      - 297.5
      - 245.4
 
-The model's figures come from one OpenROAD session per corner, without derates and without the driving cell at the clock pin. They lie 33.3 to 46.6 ps below the check's earliest and latest registers at SS, and the cause of this difference was not examined. The check gives a ``clk`` skew of 48.3, 42.7 and 43.2 ps at SS, TT and FF against its 58.8 ps limit, and a ``ring_clk`` skew of 23.7, 20.8 and 19.3 ps. The two measures differ, so for ``ring_clk`` sign-off's mean lies below the check's earliest register. Balance your tree against sign-off's mean, which the port budgets use. On run 12 sign-off found every port register of ``clk`` within 16.0 ps of the mean at SS, 15.8 ps at TT and 16.5 ps at FF, against its 58.8 ps limit, and every port register of ``ring_clk`` within 15.7 ps.
-
-``make compare-model`` also measures the clock arrival at the port registers alone, that is the registers that an input port reaches and those that drive an output port (322 on ``clk`` and 36 on ``ring_clk``). Its figures are late and early arrivals with the constraints' 5% derates and with the driving cell at the clock pin, so they are a third measure beside the two above. Run 12 gave:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 13 13 13 13 13 13
-
-   * - Port registers (ps), run 12
-     - ``clk`` SS
-     - ``clk`` TT
-     - ``clk`` FF
-     - ``ring_clk`` SS
-     - ``ring_clk`` TT
-     - ``ring_clk`` FF
-   * - Late arrival, earliest register
-     - 345.5
-     - 260.1
-     - 211.6
-     - 410.5
-     - 313.5
-     - 258.1
-   * - Late arrival, mean
-     - 362.9
-     - 272.0
-     - 220.5
-     - 421.9
-     - 322.9
-     - 266.5
-   * - Late arrival, latest register
-     - 380.4
-     - 291.5
-     - 241.3
-     - 432.3
-     - 332.2
-     - 275.2
-   * - Early arrival, earliest register
-     - 297.1
-     - 224.7
-     - 183.6
-     - 357.3
-     - 274.0
-     - 226.4
-   * - Early arrival, mean
-     - 310.0
-     - 233.7
-     - 190.7
-     - 367.3
-     - 282.1
-     - 233.6
-   * - Early arrival, latest register
-     - 323.2
-     - 248.2
-     - 206.1
-     - 377.0
-     - 290.9
-     - 241.8
+The model's range lies inside the block's for both clocks at all three corners, and in the shift mode as well. On run 12 the check gives a ``clk`` skew of 48.3, 42.7 and 43.2 ps at SS, TT and FF against its 58.8 ps limit, and a ``ring_clk`` skew of 23.7, 20.8 and 19.3 ps. Because the check counts late arrivals only, sign-off's mean for ``ring_clk`` lies below the check's earliest register. Balance your tree against sign-off's mean, which the port budgets use. On run 12 sign-off found every port register of ``clk`` within 16.0 ps of the mean at SS, 15.8 ps at TT and 16.5 ps at FF, against its 58.8 ps limit, and every port register of ``ring_clk`` within 15.7 ps.
 
 Port timing
 -----------
 
-The block's constraints give each interface a budget that counts from the mean clock arrival at the block's registers, so the block's insertion delay is already inside the budget. Every input is driven by ``BUFx2_ASAP7_75t_R`` in the constraints, and every output loaded with 5 fF (``res_valid`` and ``res_data`` with 10 fF). The models were written without the driving cell and take the load from your netlist.
+The block's constraints give each interface a budget that counts from the clock arrival at one register near the mean arrival of its clock. The block's insertion delay is therefore already inside the budget. Every input is driven by ``BUFx2_ASAP7_75t_R`` in the constraints, and every output is loaded with 5 fF (``res_valid`` and ``res_data`` with 10 fF).
 
 .. list-table::
    :header-rows: 1
@@ -305,520 +265,117 @@ The block's constraints give each interface a budget that counts from the mean c
 
 The result port crosses the die to the lens-control processor, so it has the larger budget. The block delivers ``res_valid`` and ``res_data`` within 536 ps (the 1,176 ps period less the 640 ps budget) of the mean clock arrival at its registers, less the 35 ps of setup uncertainty. Your wiring and repeaters to the lens-control processor then have 640 ps, less the capture register's setup time and any lead of the block's mean clock arrival over that register's clock. ``res_ready`` on the way back has the same 640 ps.
 
+Hand-off constraints
+~~~~~~~~~~~~~~~~~~~~
+
+The views hold one SDC file for each mode and corner, named like the timing models (for example ``pdaf_wsched_func_slow.sdc``). Each is written by ``scripts/write_handoff_sdc.tcl`` from the mode's constraints and the final database, as its first lines say. It holds the constraints that sign-off applies in that mode: the clocks, uncertainty, clock slew limit, derates, case analysis, driving cells, loads, exceptions and the ``grant_loop`` path group. It ends by propagating the clocks and selecting on-chip variation. You need neither the sign-off tool's ``sdc.tcl`` nor a mode variable to read it.
+
+Inside the block, each port budget counts from the clock arrival at one register near the mean arrival of its clock. In the hand-off files each port delay is instead a plain number from the clock edge at the port. An input delay is the budget plus the late clock arrival at that register for ``-max`` and the early one for ``-min``, and an output delay is the budget minus it. The ``-min`` budgets are 0, which makes the ``-min`` output delays negative. A comment above the port delays names the register and gives both arrivals. On run 12, at SS in the functional mode, the register is ``u_track/u_reorder/subject[10][2]$_DFFE_PP_`` (363.4 ps late, 311.1 ps early), and the phase stream's 470 ps budget becomes ``set_input_delay -clock clk -max 833.4179``. The arrivals change by corner. Use the file of the corner that you time, and note that the numbers hold only for this layout's clock tree.
+
+``make views`` compares every file with the block's own constraints (``make check-handoff-sdc``). For each mode and corner it times ``pdaf_wsched.v`` with the hand-off file in OpenSTA, and the final database with the block's constraints as sign-off reads them, both with the views' SPEF and with recovery, removal and gated clock checks turned on as in sign-off. It compares the setup and hold slack of every endpoint and every port and the worst slack of every path group. It fails on a difference over 0.01 ps, on a slack that only one side has, and on a session that stops or reports an error. On run 12 the two agreed in both modes at SS, TT and FF to within 0.0010 ps, and the check took 1,947 s at two threads. With the phase stream's ``-max`` input delay raised by 1 ps in a copy of the SS functional file, the check failed on 199 slacks.
+
+When you read a hand-off file with the timing models instead of the netlist, the SRAM derates, the reset bound and the ``grant_loop`` group name objects inside the block that the models lack. OpenSTA warns on the first two and stops the read at the empty ``group_path``, before the lines that propagate the clocks and select on-chip variation. Leave that group out when you read a file with the models, as the read-back of the views does.
+
 Timing model against the block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make compare-model`` times each port path twice, once in the block on its final database with the extracted SPEF and once through the timing model in OpenSTA, both with the same constraints and propagated clocks. On run 12 it ran to its end for the functional mode at SS, TT and FF and for scan shift at SS, and exited with status 0. To take the block's reference at the mean register arrival out of the comparison, every figure is a time from the clock edge at the clock pin: for an input the latest arrival that meets setup and the earliest that meets hold, for an output its latest and earliest change. Each row gives the worst port of its group. A positive difference means that the model allows a later input or gives a later output than the block. All figures are in ps and come from run 12, first at SS in both modes:
+``scripts/write_views.tcl`` writes each model pair from the final database and its extracted SPEF, with the mode's constraints in full, driving cells and derates included. ``scripts/timing_model.tcl`` keeps the pins, buses, load axes and output slews of the model that ``write_timing_model`` writes, and computes all values again from the block's timing graph:
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 10 14 14 14 14 12
+   :widths: 25 75
+
+   * - Arc
+     - Value
+   * - Setup and hold
+     - The block's latest arrival at the input that meets setup and its earliest arrival that meets hold, for a rising and a falling input. Both are taken at the loads of the port net and counted from the clock edge at the loads of the clock port's net.
+   * - Clock to output
+     - The block's latest change (late library) and earliest change (early library) at the constraints' load, divided by the constraints' cell derates of 1.05 and 0.95. Over the load the table keeps the slope of the arc that the tool wrote, which is set by the output's driver.
+   * - Clock tree path
+     - The earliest early and the latest late clock arrival over the register clock pins of each clock.
+   * - Input capacitance
+     - The port net's early and late load, as ``rise_capacitance_range`` and ``fall_capacitance_range``.
+
+Your timer drives each model pin as a lumped capacitance, while the block drives the extracted port net, whose resistance delays its far end. Each arc is therefore moved to the safe side by a quarter of the delays of the boundary nets that it depends on, that is the clock port's net and, for an input, its port net. On run 12 at SS this guard is 2.3 ps at both clock pins (a net delay of 9.2 ps at ``clk``) and reaches 11.4 ps at ``dsc_data[2]``, whose port net takes 36.3 ps.
+
+The models hold under these conditions:
+
+* Your timer applies cell derates of 0.95 (early) and 1.05 (late) to the macro's delay arcs, as the block's constraints do, and no ``cell_check`` derate to its setup and hold arcs.
+* Each input sees an edge like that of the constraints' ``BUFx2_ASAP7_75t_R``, which gives ``clk`` a 23.3 ps rising edge at SS on run 12. The arcs are scalars. A slower edge at ``clk`` therefore delays the block's first trunk buffer without changing the model.
+* At the constraints' loads (10 fF at ``res_valid`` and ``res_data``, 5 fF elsewhere) each clock-to-output arc gives the block's figure. At other loads it follows the driver's slope.
+
+These ports carry no arcs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 15 50
 
    * - Ports
-     - Check
-     - Block, func
-     - Model, func
-     - Block, shift
-     - Model, shift
-     - Model less block, func / shift
-   * - ``ph_*`` inputs
-     - setup
-     - 1,209.4
-     - 1,236.5
-     - 10,033.4
-     - 10,060.5
-     - +27.1 / +27.1
-   * -
-     - hold
-     - 265.2
-     - 238.5
-     - 265.2
-     - 238.5
-     - -26.7 / -26.7
-   * - ``dsc_*`` inputs
-     - setup
-     - 936.0
-     - 975.8
-     - 9,760.0
-     - 9,799.8
-     - +39.8 / +39.8
-   * -
-     - hold
-     - 268.0
-     - 248.1
-     - 268.0
-     - 248.1
-     - -19.9 / -19.9
-   * - ``res_ready``
-     - setup
-     - 1,141.7
-     - 1,171.6
-     - 9,965.7
-     - 9,995.6
-     - +29.9 / +29.9
-   * -
-     - hold
-     - 252.2
-     - 226.9
-     - 252.2
-     - 226.9
-     - -25.3 / -25.3
-   * - ``ring_in_*``
-     - setup
-     - 4,964.6
-     - 5,004.6
-     - 9,964.6
-     - 10,004.6
-     - +40.0 / +40.0
-   * -
-     - hold
-     - 263.1
-     - 231.9
-     - 263.1
-     - 231.9
-     - -31.2 / -31.2
-   * - ``scan_in[0]`` to ``[7]``
-     - setup
-     - 1,264.4
-     - 1,288.4
-     - none
-     - 10,112.4
-     - +24.0 / -
-   * -
-     - hold
-     - 268.8
-     - 247.8
-     - none
-     - 247.8
-     - -21.0 / -
-   * - ``scan_in[8]``
-     - setup
-     - 5,079.1
-     - 5,113.4
-     - 10,079.1
-     - 10,113.4
-     - +34.3 / +34.3
-   * -
-     - hold
-     - 234.8
-     - 204.7
-     - 234.8
-     - 204.7
-     - -30.1 / -30.1
-   * - ``ph_ready``
-     - latest
-     - 798.6
-     - 791.7
-     - 528.1
-     - 791.7
-     - -6.9 / +263.6
-   * -
-     - earliest
-     - 448.1
-     - 703.7
-     - 448.1
-     - 703.7
-     - +255.6 / +255.6
-   * - ``dsc_ready``
-     - latest
-     - 795.9
-     - 788.9
-     - 647.5
-     - 788.9
-     - -7.0 / +141.4
-   * -
-     - earliest
-     - 548.8
-     - 694.7
-     - 548.8
-     - 694.7
-     - +145.9 / +145.9
-   * - ``res_valid``, ``res_data``
-     - latest
-     - 789.6
-     - 782.1
-     - 567.0
-     - 782.1
-     - -7.5 / +215.1
-   * -
-     - earliest
-     - 422.7
-     - 439.6
-     - 422.7
-     - 439.6
-     - +16.9 / +16.9
-   * - ``ring_out_*``
-     - latest
-     - 695.6
-     - 685.8
-     - 582.5
-     - 685.8
-     - -9.8 / +103.3
-   * -
-     - earliest
-     - 470.6
-     - 483.4
-     - 470.6
-     - 483.4
-     - +12.8 / +12.8
-   * - ``scan_out[0]`` to ``[7]``
-     - latest
-     - 824.5
-     - 817.3
-     - 649.7
-     - 817.3
-     - -7.2 / +167.6
-   * -
-     - earliest
-     - 495.3
-     - 512.6
-     - 495.3
-     - 512.6
-     - +17.3 / +17.3
-   * - ``scan_out[8]``
-     - latest
-     - 932.4
-     - 925.2
-     - 932.4
-     - 925.2
-     - -7.2 / -7.2
-   * -
-     - earliest
-     - 811.7
-     - 830.0
-     - 811.7
-     - 830.0
-     - +18.3 / +18.3
+     - Modes
+     - Reason
+   * - ``rst_n``, ``ring_rst_n``
+     - functional
+     - No clocked input delay. The constraints bound each reset from the pin to its synchronizers inside the block, which meets the bound by itself. In shift both are held at 1.
+   * - ``scan_en``, ``test_mode``
+     - both
+     - Held constant.
+   * - ``dsc_data[45]`` to ``[63]``
+     - both
+     - Unconnected.
+   * - ``scan_in[0]`` to ``[7]``, ``scan_out[5]``
+     - shift
+     - Not timed by the block in shift with the kit's Liberty files (see Test). Sign-off times these paths.
 
-The functional mode at TT and FF:
+``make compare-model`` times every port twice in both modes at SS, TT and FF, once in the block on its final database with the extracted SPEF and once through the mode's model pair, both with the mode's constraints and propagated clocks. Each figure is a time from the clock edge at the clock source, for a rising and a falling edge at the port. For an input it is the latest arrival that meets setup and the earliest that meets hold, and for an output the latest and the earliest change. The margin is the distance by which the model lies on the safe side, that is an earlier latest input, a later earliest input, a later latest output or an earlier earliest output. The comparison fails on a negative margin, on a margin over 25 ps, on a port that only one side times, and on a clock tree path arc that, added to the model's clock pin arrival, leaves the block's register range (see Clocks). On run 12 it passed with 6,552 rows, in 15 min 26 s at three threads. Margins in ps:
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 10 11 11 11 11 11 11
+   :widths: 16 14 14 14 14 14 14
 
-   * - Ports
-     - Check
-     - Block, TT
-     - Model, TT
-     - Model less block, TT
-     - Block, FF
-     - Model, FF
-     - Model less block, FF
-   * - ``ph_*`` inputs
-     - setup
-     - 1,207.0
-     - 1,226.4
-     - +19.4
-     - 1,201.4
-     - 1,218.2
-     - +16.8
-   * -
-     - hold
-     - 213.1
-     - 194.0
-     - -19.1
-     - 183.7
-     - 169.4
-     - -14.3
-   * - ``dsc_*`` inputs
-     - setup
-     - 1,016.4
-     - 1,044.8
-     - +28.4
-     - 1,053.8
-     - 1,076.5
-     - +22.7
-   * -
-     - hold
-     - 213.6
-     - 196.8
-     - -16.8
-     - 181.9
-     - 168.6
-     - -13.3
-   * - ``res_ready``
-     - setup
-     - 1,153.6
-     - 1,175.6
-     - +22.0
-     - 1,156.7
-     - 1,174.5
-     - +17.8
-   * -
-     - hold
-     - 200.8
-     - 182.9
-     - -17.9
-     - 171.5
-     - 157.8
-     - -13.7
-   * - ``ring_in_*``
-     - setup
-     - 4,979.6
-     - 5,008.4
-     - +28.8
-     - 4,978.5
-     - 5,001.5
-     - +23.0
-   * -
-     - hold
-     - 203.0
-     - 179.9
-     - -23.1
-     - 172.5
-     - 153.8
-     - -18.7
-   * - ``scan_in[0]`` to ``[7]``
-     - setup
-     - 1,244.2
-     - 1,261.8
-     - +17.6
-     - 1,223.8
-     - 1,237.6
-     - +13.8
-   * -
-     - hold
-     - 211.5
-     - 195.3
-     - -16.2
-     - 179.9
-     - 167.4
-     - -12.5
-   * - ``scan_in[8]``
-     - setup
-     - 5,059.0
-     - 5,084.1
-     - +25.1
-     - 5,044.6
-     - 5,064.8
-     - +20.2
-   * -
-     - hold
-     - 182.4
-     - 159.2
-     - -23.2
-     - 154.5
-     - 135.1
-     - -19.4
-   * - ``ph_ready``
-     - latest
-     - 578.6
-     - 574.3
-     - -4.3
-     - 453.4
-     - 450.7
-     - -2.7
-   * -
-     - earliest
-     - 330.2
-     - 512.3
-     - +182.1
-     - 263.4
-     - 403.2
-     - +139.8
-   * - ``dsc_ready``
-     - latest
-     - 576.1
-     - 571.7
-     - -4.4
-     - 450.9
-     - 448.1
-     - -2.8
-   * -
-     - earliest
-     - 406.1
-     - 505.2
-     - +99.1
-     - 323.4
-     - 396.8
-     - +73.4
-   * - ``res_valid``, ``res_data``
-     - latest
-     - 568.7
-     - 563.9
-     - -4.8
-     - 443.0
-     - 439.7
-     - -3.3
-   * -
-     - earliest
-     - 311.2
-     - 322.8
-     - +11.6
-     - 247.9
-     - 256.0
-     - +8.1
-   * - ``ring_out_*``
-     - latest
-     - 519.7
-     - 512.2
-     - -7.5
-     - 419.6
-     - 413.4
-     - -6.2
-   * -
-     - earliest
-     - 354.8
-     - 364.3
-     - +9.5
-     - 288.0
-     - 295.2
-     - +7.2
-   * - ``scan_out[0]`` to ``[7]``
-     - latest
-     - 603.8
-     - 599.4
-     - -4.4
-     - 477.6
-     - 474.7
-     - -2.9
-   * -
-     - earliest
-     - 365.2
-     - 377.2
-     - +12.0
-     - 290.3
-     - 299.1
-     - +8.8
-   * - ``scan_out[8]``
-     - latest
-     - 687.4
-     - 682.9
-     - -4.5
-     - 547.0
-     - 544.1
-     - -2.9
-   * -
-     - earliest
-     - 596.9
-     - 609.5
-     - +12.6
-     - 475.0
-     - 484.4
-     - +9.4
+   * - Check, run 12
+     - SS
+     - TT
+     - FF
+     - SS, shift
+     - TT, shift
+     - FF, shift
+   * - Setup
+     - 3.0 to 8.8
+     - 2.1 to 5.1
+     - 1.7 to 3.1
+     - 3.0 to 8.8
+     - 2.1 to 5.1
+     - 1.7 to 3.1
+   * - Hold
+     - 2.8 to 13.9
+     - 1.9 to 10.0
+     - 1.4 to 7.9
+     - 2.8 to 13.9
+     - 1.9 to 10.0
+     - 1.4 to 7.9
+   * - Latest change
+     - 2.2
+     - 1.5
+     - 1.1
+     - 2.2
+     - 1.5
+     - 1.1
+   * - Earliest change
+     - 2.5
+     - 1.8
+     - 1.4
+     - 2.5
+     - 1.8
+     - 1.4
 
-At the inputs the model is optimistic at every corner. On run 12 it lets inputs arrive 24.0 to 40.0 ps later and change 19.9 to 31.2 ps earlier than the block allows at SS, 17.6 to 28.8 ps later and 16.2 to 23.2 ps earlier at TT, and 13.8 to 23.0 ps later and 12.5 to 19.4 ps earlier at FF. ``write_timing_model`` sets the constraints' derates aside while it writes the model, so its setup and hold arcs carry none of the block's 5% on-chip variation, and 5% of the insertion delay and data paths involved is about the size of these differences.
+The largest margins belong to ``dsc_data[2]``, whose long port net gives it the largest guard. On run 12, with the release 1.0 structure, ``ph_ready``, ``dsc_ready``, ``res_valid`` and ``ring_out_valid`` each have two startpoints. Their earliest change comes from their own register and their latest from the reset register, and they meet the bounds because the early library follows the one and the late library the other. From commit 8917d94 each of these ports has a single startpoint.
 
-At the outputs the model's latest change comes before the block's, per group by 6.9 to 9.8 ps at SS, 4.3 to 7.5 ps at TT and 2.7 to 6.2 ps at FF on run 12. The ``ring_out_*`` group shows the largest difference at every corner, and its paths were not read. The model is written without the driving cell, that is with an edge of no slew at ``clk``. In the block the constraints' ``BUFx2_ASAP7_75t_R`` gives the pin a 23 ps edge at SS, which slows the first trunk buffer (on run 9, ``clk_trunk_root`` took 22.5 ps instead of 15.8 ps on the late path to ``ph_ready``). The model's chip session adds the driving cell's own delay at the macro's clock pin, but not this.
+``make compare-model-fail`` shows that the comparison fails. On a copy of the functional SS pair it moves the rise setup arc of ``ph_valid`` 10 ps down and the rise ``max_clock_tree_path`` arc of ``clk`` 50 ps up, and passes only if the comparison fails at exactly these two arcs. On run 12's views it did::
 
-``write_timing_model`` gives each clocked output a single arc per edge, taken from the latest arrival over all of the output's startpoints. The chip timer uses that arc for the early check as well and derates it by 0.95. At 89 of the 93 outputs the earliest and the latest change come from the same register (read on run 9). There the model's earliest change is later than the block's, per group by 12.8 to 18.3 ps at SS and by 7.2 to 12.6 ps at TT and FF on run 12. Run 12 was not compared port by port, and run 9's port-by-port range at SS, 7.5 to 22.3 ps, was not refreshed.
+    FAIL port func   SS     ph_valid           setup    rise   1209.397   1216.292   -6.895  FAIL, optimistic
+    FAIL tree func SS clk rise: block 290.092 to 383.809, model 292.178 to 431.404
 
-Four outputs have two startpoints: ``ph_ready``, ``dsc_ready`` and ``res_valid`` are each their own register ANDed with the inverted core reset (``ph_ready = ph_ready_raw & ~rst``), and ``ring_out_valid`` likewise with the ring reset. Their earliest change comes from their own register, but their latest comes from the reset register of the synchronizer, whose output is buffered out to every gated port. These are run 9's two paths to ``ph_ready`` at SS in the functional mode, from the block:
-
-.. code-block:: text
-
-    Startpoint: u_writer/ph_ready_raw$_SDFF_PP0_       Path Type: min
-    Fanout    Cap   Slew  Delay   Time   Description
-                    34.2    0.9  319.2 ^ u_writer/ph_ready_raw$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_L)
-         2    1.3   30.1   61.2  380.4 v u_writer/ph_ready_raw$_SDFF_PP0_/QN (SDFHx1_ASAP7_75t_L)
-         1    0.9   11.9   18.0  423.9 ^ _11_/Y (AND2x2_ASAP7_75t_SL)
-                    35.2    0.4  454.0 ^ ph_ready (out)
-
-    Startpoint: u_core_reset/rst_register$_DFF_PN1_    Path Type: max
-    Fanout    Cap   Slew  Delay   Time   Description
-                    51.6    3.7  359.8 ^ u_core_reset/rst_register$_DFF_PN1_/CLK (DFFASRHQNx1_ASAP7_75t_L)
-         1    0.6   25.6   70.1  429.9 v u_core_reset/rst_register$_DFF_PN1_/QN (DFFASRHQNx1_ASAP7_75t_L)
-        10   21.5  137.4   82.7  567.2 ^ rebuffer16761/Y (BUFx2_ASAP7_75t_L)
-         3   20.6   99.9   62.2  631.3 v _09_/Y (INVx3_ASAP7_75t_L)
-         1   20.7   74.1   61.1  700.3 v place12810/Y (BUFx3_ASAP7_75t_L)
-         1    1.1   15.8   35.4  756.7 v _11_/Y (AND2x2_ASAP7_75t_SL)
-                    27.7    0.5  791.6 v ph_ready (out)
-
-The model's ``ph_ready`` arc is the second path. On run 9, at the port's load it gave 726.4 ps rising and 738.6 ps falling, and the block, timed as the model is written (without derates and without the clock pin's driving cell), reached ``ph_ready`` through the reset register at 726.2 and 738.4 ps. The earliest arrival through ``ph_ready_raw``, 465.1 ps on the same terms, is in no arc. The model's earliest change of 698.4 ps was the rising arc derated by 0.95, plus 8.2 ps for the driving cell at its clock pin. A model written again from run 9's database in the same way had the same ``ph_ready`` and ``dsc_ready`` arcs, so the view is what the tool writes from these constraints. The difference comes from the startpoint that the arc was built from, not from the derates, the case analysis or the missing driving cell. The block's figures are the right ones. These paths and arcs were not read again on run 12.
-
-Run 12 shows the same pattern. At all four ports the model's latest change in the functional mode lies 6.9 to 9.8 ps before the block's, as at the other outputs. In scan shift, which holds the reset at 0, the block's latest change falls by 113.1 to 270.5 ps and the model's stays where it was. The model's earliest change at ``ph_ready`` and ``dsc_ready`` is 73.4 to 255.6 ps later than the block's at the three corners. At SS, port by port, run 12 gave:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 12 12 12 15 15 16
-
-   * - Port
-     - Earliest, block
-     - Earliest, model
-     - Model less block
-     - Latest, block, func
-     - Latest, block, shift
-     - Latest, model
-   * - ``ph_ready``
-     - 448.1
-     - 703.7
-     - +255.6
-     - 798.6
-     - 528.1
-     - 791.7
-   * - ``dsc_ready``
-     - 548.8
-     - 694.7
-     - +145.9
-     - 795.9
-     - 647.5
-     - 788.9
-   * - ``res_valid``
-     - not measured
-     - not measured
-     -
-     - 789.6
-     - 567.0
-     - 782.1
-   * - ``ring_out_valid`` (on ``ring_clk``)
-     - not measured
-     - not measured
-     -
-     - 695.6
-     - 582.5
-     - 685.8
-
-``make compare-model`` reports the worst port of each group, and ``res_data[21]`` and ``ring_out_data[11]`` change earlier than ``res_valid`` and ``ring_out_valid``, so run 12 gives no earliest change at those two ports. The figures of run 9 stand for them and were not refreshed. At SS, ``res_valid`` changed at 482.3 ps in the block and 693.7 ps in the model (+211.4 ps), and ``ring_out_valid`` at 437.2 and 570.8 ps (+133.6 ps). On run 9 the own register's latest change at SS was 531.9, 624.1, 562.4 and 498.5 ps at ``ph_ready``, ``dsc_ready``, ``res_valid`` and ``ring_out_valid``, and the same two startpoints set the earliest and latest change of all four ports at TT and FF. The earliest changes at TT and FF are:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 12 12 12 12 12 12
-
-   * - Port
-     - Block, TT
-     - Model, TT
-     - Model less block, TT
-     - Block, FF
-     - Model, FF
-     - Model less block, FF
-   * - ``ph_ready``, run 12
-     - 330.2
-     - 512.3
-     - +182.1
-     - 263.4
-     - 403.2
-     - +139.8
-   * - ``dsc_ready``, run 12
-     - 406.1
-     - 505.2
-     - +99.1
-     - 323.4
-     - 396.8
-     - +73.4
-   * - ``res_valid``, run 9
-     - 353.9
-     - 502.5
-     - +148.6
-     - 280.9
-     - 391.8
-     - +110.9
-   * - ``ring_out_valid``, run 9
-     - 324.7
-     - 423.7
-     - +99.0
-     - 261.3
-     - 338.0
-     - +76.7
-
-On run 8 the latest change at ``dsc_ready`` was 701.7 ps in both modes. Scan shift holds the reset at 0 by case analysis, so that path must have come from ``dsc_ready_raw`` itself, the arc followed the same register as the earliest change, and the difference at the earliest change was 33.2 ps. On run 9 the reset register's path reaches ``dsc_ready`` at 786.6 ps, after ``dsc_ready_raw``'s 624.1 ps, and the arc follows the reset path. Run 9's reset net passes ``rebuffer16761``, a ``BUFx2`` with ten loads and a 137 ps edge, and its late path takes 431.8 ps from the reset register's clock pin to ``ph_ready``.
-
-The reset register's path cannot change these ports at a clock edge. Each gated register is cleared synchronously by the same reset, so at the edge that releases the reset it still holds 0, and the reset's assertion reaches the port through the register's asynchronous set, which the timer does not time. In traffic the latest change is the own register's, so the model's latest figure at these four ports is pessimistic, which is on the safe side for setup. On run 9 it was 138.2 to 252.7 ps pessimistic against the own register's path at SS. Run 12 did not time that path in the functional mode. In scan shift the model's latest change at these ports is 103.3 to 263.6 ps later than the block's.
-
-The model has no arc for the early paths of these four ports. Time the hold of their receivers from the block's earliest figures above, or flat from the netlist and SPEF. Elsewhere, leave 45 ps of margin on the input budgets and 35 ps of hold margin on the outputs at the chip level, or time the block flat where the margin is thin. These margins cover the largest differences outside the four ports, all at SS. On run 12 they are 40.0 ps at an input (``ring_in_*`` setup) and 18.3 ps at an output per group. Run 9's largest at an output port by port was 22.3 ps, and run 12 was not compared port by port.
-
-The model is written in the functional mode. In scan shift the block's input checks and earliest changes differ from the model by the same amounts as in the functional mode, so the hold side at ``ph_ready`` is 255.6 ps optimistic there too on run 12. Shift leaves ``scan_in[0]`` to ``[7]`` untimed in the block (see Test). On run 12 the block's latest changes come 103.3 to 263.6 ps before the model's at ``ph_ready``, ``dsc_ready``, the result port, ``ring_out_*`` and the core scan outputs. At the four gated ports the model's arc is the reset path, which shift holds at 0. At the core scan outputs the latest change moves from ``scan_out[5]`` in the functional mode to ``scan_out[6]`` in shift on runs 9 and 12, and the shift paths were not read. At 100 MHz the setup side has microseconds to spare. Time the shift mode from the netlist and SPEF, or leave the functional mode's hold margins on the receivers.
-
-Some of this was not checked. The paths were read on run 9 only, at SS, and at TT and FF only the startpoints and arrivals of the four gated ports were listed. On run 12 only the group figures of ``make compare-model`` and its clock arrivals were read. That the reset register's path never changes a port at a clock edge was read from the RTL, and ``scripts/check_reset_release.sh`` (in ``make checks``) simulates it: under random traffic through 48 resets of both domains it found no change at any of the 30 core and 36 ring release edges (seed 1, in run 12's checks). These counts include the power-up release of each domain, and the check fails unless each reset pulse gives exactly one release in every domain that it resets. It fails on RTL copies whose reset sets or keeps a gated register, and on one whose ring synchronizer also takes ``rst_n``. It is not proven formally. Run 8's paths were not read, only its table. A false path from the reset registers to the four ports, set in the session that writes the model, was tried on run 9c's final database at SS and left the model's ``ph_ready``, ``dsc_ready`` and ``res_valid`` arcs exactly as before (716.4 ps rising at ``ph_ready`` at the smallest load), so ``write_timing_model`` does not follow it and the views are written without it. No model that carries the early paths has been written. The shift mode was compared at SS only, against the functional model.
+Some of this was not checked. Only OpenSTA has read the models, and no other timer has been tried with the pair of libraries. The comparison uses the constraints' driving cells and loads only. The quarter of the boundary net delay rests on run 12, where the difference between the distributed and the lumped net reached a tenth of that delay (at ``scan_in[0]``). The writer and the block side of the comparison take their figures from the same timer. The comparison therefore shows how a timer reads the model, not whether the block's timing is right, which sign-off checks. The slacks of the models read with the hand-off files were not compared with the block's. The models were written from run 12's database and carry the release 1.0 structure at the four handshake ports. ``make views`` has not been run whole since the hand-off files were added. The models and the hand-off files were written from run 12's final database by separate steps of the rule, and the read-back above ran on the two together.
 
 Resets
 ------
@@ -839,14 +396,16 @@ Each reset pin is asserted asynchronously and released synchronously, on the thi
      - Returns the ring node and the shadow registers to their defaults and clears the sticky status bit. The staging set, the apply handshake and the whole core are left alone.
      - ``ring_out_valid`` falls as soon as the pin falls. The node ignores ``ring_in_valid`` for three ``ring_clk`` cycles after release, so the first word taken is the one sampled on the seventh ``ring_clk`` edge after the pin rises.
 
-When both resets are held together in the ring domain at one ``ring_clk`` edge, the staging set also returns to its defaults. The delay from each pin to the ports that it closes was measured on run 12's final database at SS by ``scripts/check_reset_ports.tcl``. It is 520.3 to 529.3 ps from ``rst_n`` and 468.5 ps from ``ring_rst_n``, within the 1.0 ns that the specification allows.
+When both resets are held together in the ring domain at one ``ring_clk`` edge, the staging set also returns to its defaults.
+
+Each of the four handshake ports comes straight from its own port register, which the reset register of its domain clears asynchronously. Because the pin sets the reset register at once, the port falls without waiting for a clock edge, and in traffic the port changes only from its own register. This is the RTL from commit 8917d94. In release 1.0, and so in run 12's layout, each port was instead its register ANDed with the inverted reset register. The delay from each pin to the ports that it closes was measured through those AND gates on run 12's final database at SS by ``scripts/check_reset_ports.tcl``. It is 520.3 to 529.3 ps from ``rst_n`` and 468.5 ps from ``ring_rst_n``, within the 1.0 ns that the specification allows. The path through the port registers' clear has not yet been measured on a layout.
 
 These ports fall without regard to the neighbour's clock, so a neighbour that keeps running can sample them inside its setup window. Treat a reset of the block as the end of traffic on its ports. Reset the neighbour at the same time, or make sure that it is idle.
 
 Test
 ----
 
-Scan shift holds ``test_mode`` and ``scan_en`` at 1 and both resets released, and runs both clocks at 100 MHz. ``test_mode`` forces the clock gates open and bypasses the reset synchronizers. In the functional mode both pins are 0, and the timing models, written in that mode, have no arcs on them, so time them as static pins.
+Scan shift holds ``test_mode`` and ``scan_en`` at 1 and both resets released, and runs both clocks at 100 MHz. ``test_mode`` forces the clock gates open and bypasses the reset synchronizers. In the functional mode both pins are 0. The timing models have no arcs on them in either mode, so time them as static pins.
 
 Run 12 has nine chains, which hold all 19,270 scan flops. The project's floorplan check counted them on run 12's placed database:
 
@@ -871,6 +430,6 @@ Run 12 has nine chains, which hold all 19,270 scan flops. The project's floorpla
      - 383
      - Inverted
 
-The scan flops have an inverting output, so a chain inverts the shifted data when it holds an odd number of them. A full load of the longest chain takes 2,361 shifts, 23.6 us at 100 MHz. The project's scan shift simulation flushed all nine chains of run 12's final netlist without an error, in 358 s. The reset synchronizers and the first stage of every synchronizer are not on any chain.
+The scan flops have an inverting output, so a chain inverts the shifted data when it holds an odd number of them. A full load of the longest chain takes 2,361 shifts, 23.6 us at 100 MHz. The project's scan shift simulation flushed all nine chains of run 12's final netlist without an error, in 358 s. The reset synchronizers and the first stage of every synchronizer are not on any chain. From commit 8917d94 the four handshake port registers are left off the chains as well, because they have an asynchronous clear and the library has no scan flop with one. Three of them are on ``clk`` and one on ``ring_clk``. The chains of the next release will therefore hold four flops fewer than the table shows, and their lengths and inversions must be taken from that release's run.
 
-In shift, OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, so it leaves the gated registers, the first flops of chains 0 to 7 among them, untimed in that mode. Sign-off times them. The comparison above shows those paths as ``none`` in the shift rows.
+In shift, OpenSTA with the kit's Liberty files passes no clock edge through a clock gate whose test enable is held at 1, so it leaves the registers behind them untimed in that mode. On run 12, 9,800 registers get no clock arrival in shift, 9,792 of them correlator registers behind clock gates, and the first flops of chains 0 to 7 are among them. The shift models have no arcs at the ports whose paths start or end only at such registers, and if you time the shift mode with the hand-off files and the kit's Liberty files, you will not see these registers either. Sign-off times them.
