@@ -135,3 +135,21 @@ The detailed router's memory, which no row of the table covers, is studied in ``
      - 0 router markers after six passes; sign-off DRC 0 under the judged rules; routing check 0
      - 124,693 cells in the final database
      - ``run12.rst``
+   * - 9e
+     - final stage on run 9d's ECO database (the ECO stage's rounds in child sessions); sign-off's routing, DRC, LVS, parasitics, slack, electrical and clock checks all pass
+     - +26.5 on extracted parasitics and in sign-off
+     - 0
+     - +3.2 in sign-off
+     - 0
+     - sign-off DRC 0 under the judged rules; routing check 0
+     -
+     - ``run9.rst``, section Run 9e
+   * - 13
+     - handshake port registers with an asynchronous clear (8917d94); clean clone through global routing; detailed routing clean after eight passes (45.4 GB router peak); ECO stage repairs hold at FF with 6 buffers and 16 rerouted nets; final; ``make signoff`` and the views beside it (see the record for what had finished)
+     - +23.9 on extracted parasitics before and after the ECO
+     - 0
+     - -2.3 at FF before the ECO, +3.1 after it
+     - 0
+     - 0 router markers after eight passes
+     -
+     - ``run13.rst``

@@ -1,0 +1,67 @@
+Run 13: port registers with an asynchronous clear, candidate for release 1.1
+============================================================================
+
+Run 13 is ``make NUM_CORES=12 grt`` and then ``make NUM_CORES=12 signoff`` in a clean clone of commit 8917d94, the port register change, with the build folder on a scratch disk. Later commits came into the clone before detailed routing. They change checks, views and documents only (the floorplan check, the reset release bench, the grant loop summary, the model writer and comparison, the hand-off SDC), and no input of any stage: the stage input files under ``rtl/``, ``flow/`` and ``constraints/`` are those of 8917d94. The run is a candidate for release 1.1, not the release run. It shared the machine with other work before detailed routing and beside its sign-off, so its times are not those of a run alone.
+
+Synthesis through global routing
+--------------------------------
+
+The four handshake port registers map to ``DFFASRHQNx1``, as the reset synchronizers' flops do, so the netlist holds 13 of them. The floorplan check on the placed database passes with the port registers off the chains::
+
+    ok   no flops left off the chains that are no synchronizer or port register
+    ok   the four handshake port registers are off the chains
+    ok   core chains hold 2360 to 2361 flops
+
+The same check on run 12's placed database fails with ``FAIL 0 handshake port registers found off the chains, expected 4``.
+
+The clock tree stage inserted 2,386 hold buffers and global routing 2,373 more. Synthesis to the end of global routing took 2 h 32 min (synthesis 12.2, floorplan 5.2, global placement 16.5, placement 14.4, clock tree 34.2 and global routing 68.3 min), with other work beside it throughout.
+
+Detailed routing
+----------------
+
+The stage filled 132 pads of the grid's via stacks first, and the router ended clean after eight passes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Detailed routing pass
+     - Run 12 (markers, wall time)
+     - Run 13 (markers, wall time)
+   * - 0
+     - 40,866, 40.1 min
+     - 41,548, 29.7 min
+   * - 1
+     - 5,476, 46.9 min
+     - 5,538, 38.3 min
+   * - 2
+     - 3,617, 23.1 min
+     - 4,020, 25.2 min
+   * - 3
+     - 66, 12.2 min
+     - 126, 14.5 min
+   * - 4 and later
+     - 6, 6, 0
+     - 4, 1, 1, 0
+   * - router in all
+     - 2 h 6 min, peak 46.3 GB
+     - 1 h 49 min, peak 45.4 GB (the stage's process 46.5 GB)
+   * - wire, vias
+     - 900,900 um, 1,438,731
+     - 905,773 um, 1,454,142
+
+Light timing sessions, and for 13 minutes a sign-off bench and mutant run with 3 jobs, ran beside the router. The machine's used memory, sampled every 30 s, peaked at 48.1 GB, and up to 1.9 GB went to swap, so the release rebuild still has no room beside its router (``runs/route_memory.rst``).
+
+ECO and final stages
+--------------------
+
+Unlike run 12, the ECO stage had hold to repair at FF. It added six buffers, routed 16 nets again, and found no marker on them::
+
+    before  setup SS     23.9 ps  FF    265.6 ps   hold SS      3.8 ps  FF     -2.3 ps
+    eco: clk registers at SS 334.2 to 389.8 ps, mean 366.4 ps, skew 55.7 ps, limit 58.8 ps
+    eco: 6 new cells, 0 moved or resized, 12 nets to reroute
+    eco: check round 1, 5 boxes over 16 rerouted nets, 115 checker markers, 0 of them on a rerouted net
+    eco: 0 router markers and 0 checker markers on rerouted nets left, 5 checker calls
+    after   setup SS     23.9 ps  FF    265.6 ps   hold SS     14.7 ps  FF      3.1 ps
+
+The ``clk`` skew at SS, 55.7 ps, is higher than run 12's 48.3 ps and within the project's 58.8 ps.
