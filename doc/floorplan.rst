@@ -80,9 +80,11 @@ Power grid
 
 The via arrays between M5 and M8 and between M8 and M9 use cut pitches of 0.078 and 0.114 um, because the default arrays break the via spacing rules on those layers. Over the logic, a stack from M5 to M8 has at most 8 rows of cuts on every level. More rows make M6 pads wider than the deck allows, and a V7 array with more rows than the V6 array below it leaves its end cuts without their enclosure by M7.
 
-The M1 and M2 rails of a row are joined by single cuts 1.08 um apart. By default pdngen fills the whole overlap at the 36 nm cut pitch, which gave 4.46 million V1 cuts, and the detailed router keeps a copy of the cuts near each worker it has finished until the batch ends. Between two cuts the M1 rail carries the current of its cells alone. For a load of j per um, a rail resistance of r per um and a cut pitch p, this adds j r p²/8 at the midpoint, and the cut that collects the current adds j p R. Run 12 drew 90.6 mA (63.4 mW at 0.7 V) over 160,196 um of rows, and each rail feeds the two rows beside it, so j is 1.13 uA/um on average. With 70.4 ohm/um for the 18 nm M1 rail and 17.2 ohm for a V1 cut (the platform's extraction values), a pitch of 1.08 um adds 0.12 mV along the rail and 0.21 mV in the cut at ten times that load, together under 0.05% of 0.7 V.
+The M1 and M2 rails of a row are joined by single cuts 0.54 um apart, 298,496 cuts in all. By default pdngen fills the whole overlap at the 36 nm cut pitch, which gave 4.46 million V1 cuts, and the detailed router keeps a copy of the cuts near each worker it has finished until the batch ends.
 
-The pitch is 30 M1 tracks and a fifth of the strap pitch. pdngen places each array by the ends of its rail and cannot align the cuts with the M2 to M5 stacks, but every stack is within 0.54 um of a cut. Signal V1 cuts sit on M2 tracks at least 45 nm from a rail centre, so they clear every rail cut by at least 27 nm across the rail, wherever the cut falls along it.
+With sparse cuts, the current that a stack brings down to M2 reaches the M1 rail through a few cuts instead of many, and between two cuts the M1 rail carries the current of its cells alone. The platform's extraction values give 70.4 ohm/um for the 18 nm M1 rail, 46.2 ohm/um for M2 and 17.2 ohm for a V1 cut. An evenly loaded rail between two stacks 5.4 um apart then drops 19.6 mV for every mA that it carries at the 36 nm pitch. A pitch of 0.54 um adds 4.4 mV per mA and 1.08 um would add 14 mV per mA, in both cases with the cuts in their worst place against the stacks. Run 12 drew 90.6 mA (63.4 mW at 0.7 V) over 160,196 um of rows, so an average rail carries about 6 uA between two stacks, and the largest current through one stack in run 12's sign-off analysis was 34 uA. At 0.54 um the added drop is therefore under 0.2 mV. The analyzer finds more at rail ends beside the SRAMs, where one stack feeds the rail from one side only (see the run record on rail cuts), so sign-off's IR check must be read again after this change.
+
+The pitch is 15 M1 tracks and a tenth of the strap pitch. pdngen centres each array on its rail and cannot align the cuts with the M2 to M5 stacks, but every stack is within 0.27 um of a cut. Signal V1 cuts sit on M2 tracks at least 45 nm from a rail centre, so they clear every rail cut by at least 27 nm across the rail, wherever the cut falls along it.
 
 The static drop is checked by sign-off with 2 mW taken for each SRAM. A SRAM draws its current through the M5 straps that cross its M4 rails, and a 0.12 um strap 42 um long has about 160 ohms, so these straps must also reach M8 over the SRAM itself. The bank grid joins them to M8 at every crossing by stacks of four rows of cuts. Each stack leaves a pad on M6 that takes about six of its tracks, which costs about 35 of the 656 east-west tracks over each SRAM. pdngen leaves the M6 pad of these stacks as two overlapping rectangles, the 46 x 288 nm top of the M5 to M6 array and the 54 x 266 nm bottom of the M6 to M7 array, which the deck rejects as a bend (M6.AUX.3). Over the logic pdngen adds a fill shape itself. For the 132 stacks over the SRAMs the project adds it (``flow/pad_fill.tcl``), as the bounding box of both pads, ahead of detailed routing, so that the router keeps its wires clear of the fill's corners. On run 11 the fill went in only at the final stage, after routing, and sign-off found two M6 spacing markers between a signal wire and the corners of two fill boxes. The final stage runs the fill again and stops if it finds any pad still open.
 

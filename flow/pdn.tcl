@@ -17,10 +17,10 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 # so each stack from M5 clears the M6 strap of the other net.
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 16.2 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 16.2 -offset 2.0
-# Join the M1 and M2 rails every 1.08 um instead of at the 36 nm cut pitch.
+# Join the M1 and M2 rails every 0.54 um instead of at the 36 nm cut pitch.
 # The full rail overlap put 4.46 million cuts in the grid, and the detailed
 # router keeps a copy of every one near each worker it has finished.
-add_pdn_connect -grid core -layers {M1 M2} -cut_pitch 1.08
+add_pdn_connect -grid core -layers {M1 M2} -cut_pitch 0.54
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
