@@ -3,7 +3,7 @@ Runs
 
 One row per run of the flow that decided something. From run 5 on, the slack at global routing is the flow's own metric after its repair (``5_1_grt.json``).  From run 7 on, slack on extracted parasitics is the ECO stage's report (``eco.txt``). Slack figures are at the slow corner (SS, 0.63 V, 100 C) for setup and at the fast corner for hold, with 5% derates and the specification's uncertainty. At placement the clocks are ideal and the parasitics are estimated from placement. Areas are of the standard cells without fill, taps or SRAMs.
 
-The detailed router's memory, which no row of the table covers, is studied in ``route_memory.rst``.
+The detailed router's memory, which no row of the table covers, is studied in ``route_memory.rst``. The change of the rail cuts that followed it is recorded in ``rail_cuts.rst``.
 
 .. list-table::
    :header-rows: 1
