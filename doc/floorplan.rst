@@ -82,7 +82,7 @@ The via arrays between M5 and M8 and between M8 and M9 use cut pitches of 0.078 
 
 The M1 and M2 rails of a row are joined by single cuts 0.54 um apart, 298,496 cuts in all. By default pdngen fills the whole overlap at the 36 nm cut pitch, which gave 4.46 million V1 cuts, and the detailed router keeps a copy of the cuts near each worker it has finished until the batch ends.
 
-With sparse cuts, the current that a stack brings down to M2 reaches the M1 rail through a few cuts instead of many, and between two cuts the M1 rail carries the current of its cells alone. The platform's extraction values give 70.4 ohm/um for the 18 nm M1 rail, 46.2 ohm/um for M2 and 17.2 ohm for a V1 cut. An evenly loaded rail between two stacks 5.4 um apart then drops 19.6 mV for every mA that it carries at the 36 nm pitch. A pitch of 0.54 um adds 4.4 mV per mA and 1.08 um would add 14 mV per mA, in both cases with the cuts in their worst place against the stacks. Run 12 drew 90.6 mA (63.4 mW at 0.7 V) over 160,196 um of rows, so an average rail carries about 6 uA between two stacks, and the largest current through one stack in run 12's sign-off analysis was 34 uA. At 0.54 um the added drop is therefore under 0.2 mV. The analyzer finds more at rail ends beside the SRAMs, where one stack feeds the rail from one side only (see the run record on rail cuts), so sign-off's IR check must be read again after this change.
+With sparse cuts, the current that a stack brings down to M2 reaches the M1 rail through a few cuts instead of many, and between two cuts the M1 rail carries the current of its cells alone. The platform's extraction values give 70.4 ohm/um for the 18 nm M1 rail, 46.2 ohm/um for M2 and 17.2 ohm for a V1 cut. A rail between two stacks 5.4 um apart, with its cells drawing an even load between them, then drops 19.6 mV for every mA of that load at the 36 nm pitch. A pitch of 0.54 um adds 4.4 mV per mA and 1.08 um would add 14 mV per mA, in both cases with the cuts in their worst place against the stacks. Run 12 drew 90.6 mA (63.4 mW at 0.7 V) over 160,196 um of rows, so the load between two stacks is about 6 uA on average, and the largest current through one stack in run 12's sign-off analysis was 34 uA. At 0.54 um the added drop is therefore under 0.2 mV. The analyzer finds more at rail ends beside the SRAMs, where one stack feeds the rail from one side only (see the run record on rail cuts), so sign-off's IR check must be read again after this change.
 
 The pitch is 15 M1 tracks and a tenth of the strap pitch. pdngen centres each array on its rail and cannot align the cuts with the M2 to M5 stacks, but every stack is within 0.27 um of a cut. Signal V1 cuts sit on M2 tracks at least 45 nm from a rail centre, so they clear every rail cut by at least 27 nm across the rail, wherever the cut falls along it.
 
