@@ -141,8 +141,8 @@ These findings came from reading release 1.0's hand-off views against the block 
    * - H5
      - The detailed router peaks at 46 GB on a 48 GB machine, so a release rebuild can fail for lack of memory and nothing can run beside it.
      - high
-     - Open. Each finished worker keeps its checker's copy of the shapes around it until its batch ends, most of them the 4.46 million M1-M2 rail cuts. Allocator settings and thread count do not lower the peak. Fewer rail cuts are the next attempt.
-     - ``runs/route_memory.rst``.
+     - Each finished worker keeps its checker's copy of the shapes around it until its batch ends, most of them the 4.46 million M1-M2 rail cuts. Allocator settings and thread count do not lower the peak. The grid now joins the rails every 0.54 um (298,496 cuts). Open until a whole run measures the peak and sign-off's IR and DRC checks pass on that grid.
+     - ``runs/route_memory.rst``, ``runs/rail_cuts.rst`` (partial trial: 22 MB per finished worker instead of 37 MB, whole-run peak estimated near 29 GB).
    * - H6
      - The ECO stage of commit 5cf6ad0, which runs its rounds in child sessions, had not handed a database on to the final stage and sign-off.
      - medium
