@@ -65,3 +65,28 @@ Unlike run 12, the ECO stage had hold to repair at FF. It added six buffers, rou
     after   setup SS     23.9 ps  FF    265.6 ps   hold SS     14.7 ps  FF      3.1 ps
 
 The ``clk`` skew at SS, 55.7 ps, is higher than run 12's 48.3 ps and within the project's 58.8 ps.
+
+Sign-off and project checks, as far as they had run at the landing
+-------------------------------------------------------------------
+
+``make signoff`` was still running when this record was written, about 25 minutes into its sign-off run, with ``make views`` beside it. These checks had finished::
+
+    PASS  lock, design, size, placement, bench, structure, coverage, crossings, equiv, mutants
+    PASS  gatesim      24 of 24 items passed, 880 s
+    PASS  lvs          7 of 7 items passed, 927 s
+    PASS  grid         7 of 7 items passed, 1165 s
+    PASS  macros       7 of 7 items passed, 1234 s
+
+The new port registers therefore pass the crossing, structure, equivalence and gate-level checks. Mutants and coverage are unchanged (29 of 30 and 19 of 20 caught, survivors 17 and 104; 100% of lines and 99.78% of branches). The project checks gave, among others::
+
+    ok   rst_n to ph_ready at SS: 825.6 ps, limit 1000 ps
+    ok   rst_n to dsc_ready at SS: 815.6 ps, limit 1000 ps
+    ok   rst_n to res_valid at SS: 740.6 ps, limit 1000 ps
+    ok   ring_rst_n to ring_out_valid at SS: 821.1 ps, limit 1000 ps
+    grant_loop at SS: setup +330.1 ps, hold +35.2 ps, SLVT 40 of 357 cells (11.2%), LVT 33.6%, RVT 55.2%
+    grant_loop at FF: setup +716.2 ps, hold +12.7 ps, SLVT 46 of 350 cells (13.1%), LVT 34.3%, RVT 52.6%
+    ok   final.odb: 125898 cells, SLVT 20341 (16.2%), LVT 31236 (24.8%), RVT 74321 (59.0%), SLVT limit 32%
+    FAIL clk func SS: 22182 tree pins, worst slew 93.3 ps at u_xbar/rd_data[117]$_DFF_P_/CLK, limit 85 ps, 8 over: {clk_leaf_115/Y 90.2} ...
+    ok   clk SS: insertion 334.2 / 366.4 / 392.6 ps (min / mean / max) over 18892 flops, skew 58.5 ps, limit 58.8 ps
+
+The reset pins now reach the handshake ports through the port registers' clear arcs, 211 to 353 ps later than through run 12's AND gates, and within the 1.0 ns bound. The clock tree check fails at SS: the leaf buffer ``clk_leaf_115`` drives the crossbar's read data registers with a 90.2 ps edge, and 8 pins of the tree are over the constraints' 85 ps clock slew limit (run 12: 77.6 ps at worst). The skew of 58.5 ps at SS is 0.3 ps inside the project's limit. Both come from the new placement of the tree's leaves, and the next run must repair that leaf before sign-off's figures can be read for a release. The sign-off run's later checks (timing, routing, DRC, power and IR), the views with the new model writer and ``make compare-model`` on this database had not finished, and their results are not part of this record.
