@@ -147,7 +147,60 @@ proc slow_clock_ports {} {
   }
   return $ports
 }
+# Leaf drivers whose loads see a slow edge
+# On run 13's final database, clk_leaf_115, a BUFx2 in the slower flavour
+# that the tree's balance had sized down for delay on the placement
+# estimate, drove seven registers spread over 24 um at 90.2 ps at SS
+# against the 85 ps limit.
+proc output_pin {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+proc leaf_slew {leaf} {
+  set worst 0.0
+  set output [output_pin $leaf]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    return $worst
+  }
+  set pins [list "[$leaf getName]/[[$output getMTerm] getName]"]
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  foreach name $pins {
+    set worst [expr {max($worst, [get_property [sta::find_pin $name] slew_max])}]
+  }
+  return $worst
+}
+proc slow_leaves {} {
+  set leaves [dict create]
+  dict for {clock_name pins} $::clock_leaves {
+    foreach {pin leaf} $pins {
+      if {$leaf ne "NULL"} {
+        dict set leaves [$leaf getName] $leaf
+      }
+    }
+  }
+  set slow {}
+  dict for {name leaf} $leaves {
+    set slew [leaf_slew $leaf]
+    if {$slew > $::clock_slew_limit - $::clock_margin} {
+      lappend slow [list $leaf $slew]
+    }
+  }
+  return $slow
+}
 set clock_flaws 0
+foreach entry [slow_leaves] {
+  say [format "eco: clock leaf %s (%s) drives loads at %.1f ps, limit %s ps" [[lindex $entry 0] getName] \
+    [[[lindex $entry 0] getMaster] getName] [lindex $entry 1] $clock_slew_limit]
+  incr clock_flaws
+}
 foreach clock [all_clocks] {
   set clock_name [get_name $clock]
   lassign [clock_skew $clock_name] first mean last
@@ -238,11 +291,39 @@ proc flavour_step {inst step} {
   $inst swapMaster $master
   return 1
 }
+
+# Step each slow leaf driver to a faster flavour until its loads' edge is
+# 3 ps inside the limit. The skew balance below never slows such a leaf
+# again.
+set sharpened [dict create]
+for {set round 1} {$round <= 2} {incr round} {
+  set slow [slow_leaves]
+  if {[llength $slow] == 0} {
+    break
+  }
+  foreach entry $slow {
+    lassign $entry leaf slew
+    dict set sharpened [$leaf getName] 1
+    if {[flavour_step $leaf 1]} {
+      say [format "eco: clock leaf %s to %s (loads at %.1f ps)" [$leaf getName] [[$leaf getMaster] getName] $slew]
+    } else {
+      say [format "eco: clock leaf %s (%s) has no faster flavour, loads at %.1f ps" [$leaf getName] \
+        [[$leaf getMaster] getName] $slew]
+    }
+  }
+}
+foreach entry [slow_leaves] {
+  say [format "eco: clock leaf %s still drives loads at %.1f ps" [[lindex $entry 0] getName] [lindex $entry 1]]
+}
+
 foreach clock [all_clocks] {
   set clock_name [get_name $clock]
   set limit [expr {0.05 * [get_property $clock period] - $clock_margin}]
   set swaps 0
   set stuck [dict create]
+  foreach name [dict keys $sharpened] {
+    dict set stuck $name,1 1
+  }
   for {set step 1} {$step <= 40} {incr step} {
     lassign [clock_skew $clock_name] first mean last first_leaf last_leaf
     if {$last - $first <= $limit} {
@@ -513,15 +594,50 @@ proc crosses_cells {net} {
   return 0
 }
 set crossing 0
+set crossing_names {}
 foreach name [dict keys $kept_guides] {
   set net [$block findNet $name]
   if {[crosses_cells $net]} {
     odb::dbWire_destroy [$net getWire]
     dict unset kept_guides $name
+    lappend crossing_names $name
     incr crossing
   }
 }
 say "eco: $crossing more nets cross the new and moved cells on M1 or M2, rerouted too"
+
+# A clock net that is routed again can come back slower. On run 13 the net
+# of clk_leaf_115 crossed a new hold buffer and was routed again, and the
+# edge at its loads went from 88.2 to 93.3 ps at SS against the 85 ps
+# limit. The driver of each clock net that is routed again steps to a
+# faster flavour while its loads' edge, on the parasitics before the edit,
+# lies within 10 ps of the limit. The swap keeps the cell's pins.
+set reroute_margin 10.0
+foreach name [concat [dict keys $dirty] $crossing_names] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set slew [leaf_slew $driver]
+  say [format "eco: clock net %s is routed again, its loads at %.1f ps" $name $slew]
+  while {$slew > $clock_slew_limit - $reroute_margin} {
+    if {![flavour_step $driver 1]} {
+      say [format "eco: clock driver %s (%s) has no faster flavour" [$driver getName] [[$driver getMaster] getName]]
+      break
+    }
+    set slew [leaf_slew $driver]
+    say [format "eco: clock driver %s to %s, its loads at %.1f ps" [$driver getName] [[$driver getMaster] getName] $slew]
+  }
+}
 
 # Hold every other routed net as special wiring (see flow/eco_hold.tcl)
 foreach name [dict keys $kept_guides] {

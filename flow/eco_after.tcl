@@ -22,8 +22,24 @@ foreach {corner kind} {slow max slow min fast max fast min} {
   lappend values [worst_slack -corner $corner -$kind]
 }
 lassign $values slow_setup slow_hold fast_setup fast_hold
+# Worst edge at the clock pins of the registers, clock gates and banks of
+# each clock, against the clock-path slew limit. The stage only reports it:
+# the project's clock-tree check on the final database judges it.
+set clock_lines {}
+foreach clock [all_clocks] {
+  set worst 0.0
+  set worst_pin ""
+  foreach pin [all_registers -clock [get_name $clock] -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin [get_full_name $pin]
+    }
+  }
+  lappend clock_lines [format "eco: %s clock pins after, worst edge %.1f ps at %s" [get_name $clock] $worst $worst_pin]
+}
 set report [open $::env(ECO_REPORT) a]
-foreach line [list \
+foreach line [list {*}$clock_lines \
   [format "%-7s setup SS %8.1f ps  FF %8.1f ps   hold SS %8.1f ps  FF %8.1f ps" \
     after $slow_setup $fast_setup $slow_hold $fast_hold] \
   "eco: [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}] slew and capacitance violations after, on the written database extracted again"] {
