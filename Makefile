@@ -283,6 +283,7 @@ compare-model-fail:
 # 30 of its 104 minutes), and fail if either fails
 SIGNOFF_ARGS ?= -j $(NUM_CORES)
 signoff: $(OUT)/final.gds
+	@echo "== sign-off and project checks"
 	@status=0; \
 	{ $(MAKE) --no-print-directory checks 2>&1 | sed -u 's/^/checks: /'; } & checks=$$!; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
