@@ -90,3 +90,53 @@ The new port registers therefore pass the crossing, structure, equivalence and g
     ok   clk SS: insertion 334.2 / 366.4 / 392.6 ps (min / mean / max) over 18892 flops, skew 58.5 ps, limit 58.8 ps
 
 The reset pins now reach the handshake ports through the port registers' clear arcs, 211 to 353 ps later than through run 12's AND gates, and within the 1.0 ns bound. The clock tree check fails at SS: the leaf buffer ``clk_leaf_115`` drives the crossbar's read data registers with a 90.2 ps edge, and 8 pins of the tree are over the constraints' 85 ps clock slew limit (run 12: 77.6 ps at worst). The skew of 58.5 ps at SS is 0.3 ps inside the project's limit. Both come from the new placement of the tree's leaves, and the next run must repair that leaf before sign-off's figures can be read for a release. The sign-off run's later checks (timing, routing, DRC, power and IR), the views with the new model writer and ``make compare-model`` on this database had not finished, and their results are not part of this record.
+
+After the landing
+-----------------
+
+The sign-off run and ``make views`` were stopped at the end of the session that started them (``make: *** Killed`` after 2 h 59 min for ``make signoff``), so neither finished. Before that, four more sign-off checks had passed::
+
+    PASS  electrical   13 of 13 items passed, 1408 s
+    PASS  parasitics   3 of 3 items passed, 1418 s
+    PASS  slack        42 of 42 items passed, 1426 s
+    PASS  corners      11 of 11 items passed, 1427 s
+
+Routing, DRC, power, IR, clocks and the timing constraint checks did not finish, and ``make views`` stopped before it wrote the functional SS model. The project's clock-tree check failed in shift mode at SS on the same leaf (93.3 ps), and passed at TT (worst 65.5 ps, skew 50.2 ps) and FF (67.0 ps, skew 52.1 ps).
+
+Cause of the slow clock leaf
+----------------------------
+
+The edge at the loads of every clock tree driver was read at SS three ways, in the project's timing session: on the clock tree database with the platform's wire estimate, on the routed database before the ECO stage with its extraction (``eco_before.spef``), and on the final database with its extraction. Over the 1,393 leaf drivers the routed edge was a median 1.3% slower than the estimate (95th percentile 7.7%). ``clk_leaf_115``, a ``BUFx2_ASAP7_75t_R`` that the tree's balance had sized down to the bottom of its ladder for delay, drives seven registers spread over 24 um:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25
+
+   * - Database and parasitics
+     - Edge at its loads, SS
+   * - Clock tree, wire estimate
+     - 65.0 ps
+   * - Routed, before the ECO stage
+     - 88.2 ps
+   * - Final, after the ECO stage
+     - 93.3 ps
+
+The ECO stage placed a hold buffer across the leaf net's M1 and M2 wiring, so the stage routed that net again (one of its "4 more nets cross the new and moved cells"). The new route added 5.0 ps, and the net went over the 85 ps limit. No other clock driver changed by more than 1.7 ps between the two routed readings.
+
+ECO stage change, tried on run 13's routed database
+---------------------------------------------------
+
+The ECO stage now (``flow/eco.tcl``):
+
+- counts a leaf driver whose loads see an edge over the limit less 3 ps as a flaw, and steps it to a faster threshold flavour of the same cell (same pins and outline, so no wire changes);
+- keeps the skew balance from slowing such a leaf again;
+- steps the driver of any clock net that it has to route again to a faster flavour while the edge at its loads is within 10 ps of the limit, since a new route came back 5.0 ps slower;
+- reports the worst edge at each clock's register pins after the repair, on the fresh extraction (``flow/eco_after.tcl``). The project's clock-tree check still judges the final database.
+
+``make -o build/pdaf_wsched/routed.odb NUM_CORES=12 eco`` ran with these scripts on run 13's routed database in its clone::
+
+    eco: clock leaf clk_leaf_115 (BUFx2_ASAP7_75t_R) drives loads at 88.2 ps, limit 85 ps
+    eco: clock leaf clk_leaf_115 to BUFx2_ASAP7_75t_L (loads at 88.2 ps)
+    eco: clk skew 53.3 ps at SS after 0 leaf flavour swaps
+    eco: 4 more nets cross the new and moved cells on M1 or M2, rerouted too
+    eco: clock net clk_leaf_115_out is routed again, its loads at 72.8 ps
