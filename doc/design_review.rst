@@ -168,3 +168,8 @@ These findings came from reading release 1.0's hand-off views against the block 
      - low
      - The picture script turns the overlays off, and the caption names the layers and their colours.
      - ``scripts/save_layout_image.tcl``.
+   * - H11
+     - On run 13 the ECO stage placed a hold buffer across a clock leaf net's M1 and M2 wiring and routed the net again. The new route added 5.0 ps at SS, and the leaf's loads saw 93.3 ps against the 85 ps clock slew limit, so the project's clock-tree check failed.
+     - medium
+     - The ECO stage steps a clock leaf driver whose loads are within 3 ps of the limit, and the driver of any clock net that it routes again while its loads are within 10 ps of the limit, to a faster threshold flavour, and reports each clock's worst register pin edge after the repair.
+     - ``scripts/check_clock_tree.tcl`` in ``make checks``. The changed stage on run 13's routed database left the worst register clock pin at 81.4 ps (``runs/run13.rst``), and the release run.
