@@ -140,3 +140,9 @@ The ECO stage now (``flow/eco.tcl``):
     eco: clk skew 53.3 ps at SS after 0 leaf flavour swaps
     eco: 4 more nets cross the new and moved cells on M1 or M2, rerouted too
     eco: clock net clk_leaf_115_out is routed again, its loads at 72.8 ps
+    eco: 0 router markers and 0 checker markers on rerouted nets left, 5 checker calls
+    eco: clk clock pins after, worst edge 81.4 ps at u_xbar/rd_data[56]$_DFF_P_/CLK
+    eco: ring_clk clock pins after, worst edge 24.6 ps at u_ring/staging[115]$_SDFFE_PP0P_/CLK
+    after   setup SS     23.9 ps  FF    265.6 ps   hold SS     14.7 ps  FF      3.1 ps
+
+The stage took 20 min 36 s at 12 threads with a peak of 13.2 GB. The worst register clock pin after it, 81.4 ps, belongs to ``clk_leaf_112`` (81.4 ps on the final database of run 13 as well), inside the limit. The final stage and the project's clock-tree check were not run on this database, since the release run that followed carries the same scripts through the whole flow.
