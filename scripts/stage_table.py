@@ -2,8 +2,8 @@
 """Stage wall times and peak memory of a run recorded by scripts/release_run.sh.
 
 Reads RECORD/stages.txt (epoch seconds and the stage that began then) and
-RECORD/memory.txt (epoch seconds, MB of memory in use, MB of swap in use,
-MB resident in the largest process and its name). Prints one row for each
+RECORD/memory.txt (epoch seconds, MiB of memory in use, MiB of swap in use,
+MiB resident in the largest process and its name). Prints one row for each
 stage: its wall time, the most memory in use on the machine, the most swap
 in use and the largest single process during the stage. Fails on a missing
 or unparsed line, or on a stage with no memory sample.
@@ -42,7 +42,7 @@ def main():
         name = fields[4] if len(fields) > 4 else "-"
         samples.append((int(fields[0]), int(fields[1]), int(fields[2]), rss, name))
     print(marks[0][1])
-    print(f"{'stage':<40} {'wall':>9} {'used GB':>8} {'swap GB':>8} {'largest process':>24}")
+    print(f"{'stage':<40} {'wall':>9} {'used GiB':>8} {'swap GiB':>8} {'largest process':>24}")
     total_used = total_swap = 0
     for (start, stage), (end, _) in zip(marks[1:-1], marks[2:]):
         # A stage's samples lie between its mark and the next one's
@@ -56,7 +56,7 @@ def main():
         total_swap = max(total_swap, swap)
         wall = end - start
         print(f"{stage:<40} {wall // 3600:3d}:{wall // 60 % 60:02d}:{wall % 60:02d} "
-              f"{used / 1024:8.1f} {swap / 1024:8.1f} {largest[3] / 1024:17.1f} GB {largest[4][:6]}")
+              f"{used / 1024:8.1f} {swap / 1024:8.1f} {largest[3] / 1024:17.1f} GiB {largest[4][:6]}")
     wall = marks[-1][0] - marks[1][0]
     print(f"{'whole run':<40} {wall // 3600:3d}:{wall // 60 % 60:02d}:{wall % 60:02d} "
           f"{total_used / 1024:8.1f} {total_swap / 1024:8.1f}")
