@@ -44,7 +44,8 @@ CTS_INPUTS := $(STAMPS)/place flow/backend.mk flow/cts.tcl flow/post_cts.tcl flo
 GRT_INPUTS := $(STAMPS)/cts flow/route.tcl
 ROUTE_INPUTS := $(STAMPS)/grt flow/pad_fill.tcl
 ECO_INPUTS := $(STAMPS)/route flow/extract.tcl flow/eco.tcl flow/eco_check.tcl flow/eco_check_run.tcl \
-	flow/eco_hold.tcl flow/eco_reroute.tcl flow/eco_finish.tcl flow/eco_after.tcl
+	flow/eco_hold.tcl flow/eco_reroute.tcl flow/eco_finish.tcl flow/eco_after.tcl flow/eco_clock_tt.tcl \
+	scripts/timing_session.tcl scripts/corner_libraries.tcl $(FLOW_SDC)
 FINAL_INPUTS := $(STAMPS)/eco flow/final.tcl flow/pad_fill.tcl
 
 # Rewrite a stamp only when the hash of its inputs changes, so make redoes a
@@ -152,8 +153,11 @@ $(OUT)/eco.odb: $(OUT)/routed.odb $(STAMPS)/eco
 	cp $(OUT)/routed.odb $(RESULTS)/5_route.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_4_extract \
 		SPEF_OUT=$(CURDIR)/$(RESULTS)/eco_before.spef
+	DESIGN_ODB=$(RESULTS)/5_route.odb SPEF=$(RESULTS)/eco_before.spef LEAVES_OUT=$(RESULTS)/eco_tt_leaves.txt \
+		$(OPENROAD) flow/eco_clock_tt.tcl
 	ECO_REPORT_ONLY=$(ECO_REPORT_ONLY) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-		ECO_OUT=$(CURDIR)/$(RESULTS)/5_4_eco.odb ECO_REPORT=$(CURDIR)/$(REPORTS)/eco.txt
+		ECO_OUT=$(CURDIR)/$(RESULTS)/5_4_eco.odb ECO_REPORT=$(CURDIR)/$(REPORTS)/eco.txt \
+		ECO_TT_LEAVES=$(CURDIR)/$(RESULTS)/eco_tt_leaves.txt
 	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_4_extract_after \
 		SPEF_OUT=$(CURDIR)/$(RESULTS)/eco_after.spef

@@ -195,7 +195,30 @@ proc slow_leaves {} {
   }
   return $slow
 }
+# Leaf drivers over sign-off's typical clock pin limit, listed by
+# flow/eco_clock_tt.tcl in a session of its own
+set tt_leaves {}
+if {[info exists ::env(ECO_TT_LEAVES)]} {
+  set tt_file [open $::env(ECO_TT_LEAVES)]
+  foreach line [split [string trim [read $tt_file]] "\n"] {
+    if {$line eq ""} {
+      continue
+    }
+    lassign $line name slew
+    set leaf [$block findInst $name]
+    if {$leaf eq "NULL" || ![string is double -strict $slew]} {
+      utl::error FLW 968 "unreadable line in $::env(ECO_TT_LEAVES): $line"
+    }
+    lappend tt_leaves [list $leaf $slew]
+  }
+  close $tt_file
+}
 set clock_flaws 0
+foreach entry $tt_leaves {
+  say [format "eco: clock leaf %s (%s) drives register clock pins at %.1f ps at TT" [[lindex $entry 0] getName] \
+    [[[lindex $entry 0] getMaster] getName] [lindex $entry 1]]
+  incr clock_flaws
+}
 foreach entry [slow_leaves] {
   say [format "eco: clock leaf %s (%s) drives loads at %.1f ps, limit %s ps" [[lindex $entry 0] getName] \
     [[[lindex $entry 0] getMaster] getName] [lindex $entry 1] $clock_slew_limit]
@@ -314,6 +337,23 @@ for {set round 1} {$round <= 2} {incr round} {
 }
 foreach entry [slow_leaves] {
   say [format "eco: clock leaf %s still drives loads at %.1f ps" [[lindex $entry 0] getName] [lindex $entry 1]]
+}
+
+# Step each leaf over the typical limit once, unless the slow corner's
+# step above has already taken it to a faster flavour
+foreach entry $tt_leaves {
+  lassign $entry leaf slew
+  if {[dict exists $sharpened [$leaf getName]]} {
+    continue
+  }
+  dict set sharpened [$leaf getName] 1
+  if {[flavour_step $leaf 1]} {
+    say [format "eco: clock leaf %s to %s (register clock pins at %.1f ps at TT)" [$leaf getName] \
+      [[$leaf getMaster] getName] $slew]
+  } else {
+    say [format "eco: clock leaf %s (%s) has no faster flavour, %.1f ps at TT" [$leaf getName] \
+      [[$leaf getMaster] getName] $slew]
+  }
 }
 
 foreach clock [all_clocks] {
