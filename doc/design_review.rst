@@ -132,7 +132,7 @@ These findings came from reading release 1.0's hand-off views against the block 
      - ``ph_ready``, ``dsc_ready``, ``res_valid`` and ``ring_out_valid`` are their register ANDed with the reset register, so each has two startpoints, and the model's earliest change at them comes 73.4 to 255.6 ps after the block's.
      - high
      - Each of the four ports comes straight from its own register, which the reset register clears asynchronously (commit 8917d94). The four registers stay off the scan chains.
-     - Bench run ``resets``, ``scripts/check_reset_x.sh``, ``scripts/check_reset_release.sh``, ``scripts/check_reset_ports.tcl``, the floorplan check's count of the four registers, and ``make compare-model`` on the next release run.
+     - Bench run ``resets``, ``scripts/check_reset_x.sh``, ``scripts/check_reset_release.sh``, ``scripts/check_reset_ports.tcl``, the floorplan check's count of the four registers, and ``make compare-model`` on run 14.
    * - H4
      - The views' SDC sources the sign-off tool's script to find the mean clock arrival, which a chip team's tools do not have.
      - medium
@@ -141,8 +141,8 @@ These findings came from reading release 1.0's hand-off views against the block 
    * - H5
      - The detailed router peaks at 46 GB on a 48 GB machine, so a release rebuild can fail for lack of memory and nothing can run beside it.
      - high
-     - Each finished worker keeps its checker's copy of the shapes around it until its batch ends, most of them the 4.46 million M1-M2 rail cuts. Allocator settings and thread count do not lower the peak. The grid now joins the rails every 0.54 um (298,496 cuts). Open until a whole run measures the peak and sign-off's IR and DRC checks pass on that grid.
-     - ``runs/route_memory.rst``, ``runs/rail_cuts.rst`` (partial trial: 22 MB per finished worker instead of 37 MB, whole-run peak estimated near 29 GB).
+     - Each finished worker keeps its checker's copy of the shapes around it until its batch ends, most of them the 4.46 million M1-M2 rail cuts. Allocator settings and thread count do not lower the peak. The grid now joins the rails every 0.54 um (298,496 cuts). On run 14 the router peaked at 32.8 GiB with the same routing result, and sign-off's grid, IR and DRC checks passed on that grid. The peak is still 0.8 GiB over the 32 GB aimed at, so the finding stays open.
+     - ``runs/route_memory.rst``, ``runs/rail_cuts.rst`` (partial trial: 22 MB per finished worker instead of 37 MB), ``runs/run14.rst`` (whole run: 32.8 GiB against 44.3 GiB on run 13).
    * - H6
      - The ECO stage of commit 5cf6ad0, which runs its rounds in child sessions, had not handed a database on to the final stage and sign-off.
      - medium
@@ -172,4 +172,9 @@ These findings came from reading release 1.0's hand-off views against the block 
      - On run 13 the ECO stage placed a hold buffer across a clock leaf net's M1 and M2 wiring and routed the net again. The new route added 5.0 ps at SS, and the leaf's loads saw 93.3 ps against the 85 ps clock slew limit, so the project's clock-tree check failed.
      - medium
      - The ECO stage steps a clock leaf driver whose loads are within 3 ps of the limit, and the driver of any clock net that it routes again while its loads are within 10 ps of the limit, to a faster threshold flavour, and reports each clock's worst register pin edge after the repair.
-     - ``scripts/check_clock_tree.tcl`` in ``make checks``. The changed stage on run 13's routed database left the worst register clock pin at 81.4 ps (``runs/run13.rst``), and the release run.
+     - ``scripts/check_clock_tree.tcl`` in ``make checks``: on run 14 the worst ``clk`` tree pin at SS is 81.4 ps and the skew 53.3 ps (``runs/run14.rst``).
+   * - H12
+     - On run 14 sign-off's clocks check failed: two register clock pins behind the gated leaf ``u_corr[0]/u_clock_gate/u_icg_leaf_19`` saw 60.201 ps at TT against sign-off's 60 ps, while the ECO stage read only the slow and fast corners and held the leaf to 82 ps at SS (it had 80.1 ps).
+     - high
+     - ``flow/eco_clock_tt.tcl`` lists, in a TT session on the ECO stage's extraction, the leaves whose register clock pins see more than 57 ps, and the stage steps each to a faster flavour.
+     - The ECO trial on run 14's routed database (``runs/run14.rst``). Open until the final stage and sign-off's clocks check have run on a database that the changed stage wrote.

@@ -153,3 +153,12 @@ The detailed router's memory, which no row of the table covers, is studied in ``
      - 0 router markers after eight passes
      -
      - ``run13.rst``
+   * - 14
+     - release 1.1: ``scripts/release_run.sh`` (``make NUM_CORES=12 signoff``) from a clean clone of 42abb59, alone through the final GDS; rail cuts every 0.54 um; detailed routing as run 13's, pass for pass, at a 32.8 GiB router peak (run 13: 44.3 GiB); ECO stage steps the slow clock leaf and repairs hold at FF; project checks pass; SIGNOFF FAIL on one item, two register clock pins at 60.201 ps at TT against sign-off's 60 ps; 5 h 25.5 min
+     - +23.9 on extracted parasitics before and after the ECO; +23.9 in sign-off
+     - 0
+     - -2.3 at FF before the ECO, +3.1 after it; +7.9 in sign-off
+     - 0
+     - 0 router markers after eight passes; sign-off DRC pass; routing check pass
+     - 125,898 cells in the final database
+     - ``run14.rst``
