@@ -204,7 +204,10 @@ if {[info exists ::env(ECO_TT_LEAVES)]} {
     if {$line eq ""} {
       continue
     }
-    lassign $line name slew
+    # Database names keep their escaped brackets, so no list parsing
+    if {![regexp {^(.+) (\S+)$} $line -> name slew]} {
+      utl::error FLW 968 "unreadable line in $::env(ECO_TT_LEAVES): $line"
+    }
     set leaf [$block findInst $name]
     if {$leaf eq "NULL" || ![string is double -strict $slew]} {
       utl::error FLW 968 "unreadable line in $::env(ECO_TT_LEAVES): $line"

@@ -32,7 +32,7 @@ foreach clock [all_clocks] {
       puts "FAIL [get_full_name $pin] at $slew ps has no single driver"
       exit 1
     }
-    set leaf [get_full_name [get_cells -of_objects $driver]]
+    set leaf [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getName]
     if {![dict exists $leaves $leaf] || [dict get $leaves $leaf] < $slew} {
       dict set leaves $leaf $slew
     }
