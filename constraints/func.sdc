@@ -11,7 +11,9 @@ set_clock_uncertainty -setup 35 [get_clocks ring_clk]
 set_clock_uncertainty -hold 8 [get_clocks ring_clk]
 
 # Limit clock slew
-# 85 ps at the slow corner keeps the register clock pins near 56 ps at the typical corner, under the 60 ps that sign-off allows there.
+# 85 ps at the slow corner alone does not hold the register clock pins to
+# the 60 ps that sign-off allows at the typical corner: on run 14 a gated
+# leaf gave 80.1 ps at SS and 60.2 ps at TT. The ECO stage checks TT itself.
 set_max_transition -clock_path 85 [all_clocks]
 
 # On-chip variation
