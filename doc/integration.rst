@@ -272,7 +272,7 @@ The views hold one SDC file for each mode and corner, named like the timing mode
 
 Inside the block, each port budget counts from the clock arrival at one register near the mean arrival of its clock. In the hand-off files each port delay is instead a plain number from the clock edge at the port. An input delay is the budget plus the late clock arrival at that register for ``-max`` and the early one for ``-min``, and an output delay is the budget minus it. The ``-min`` budgets are 0, which makes the ``-min`` output delays negative. A comment above the port delays names the register and gives both arrivals. On run 14, at SS in the functional mode, the register is ``u_corr[3]/stage2_right[10]$_DFF_P_`` (367.7 ps late, 311.8 ps early), and the phase stream's 470 ps budget becomes ``set_input_delay -clock clk -max 837.7143``. The arrivals change by corner. Use the file of the corner that you time, and note that the numbers hold only for this layout's clock tree.
 
-``make views`` compares every file with the block's own constraints (``make check-handoff-sdc``). For each mode and corner it times ``pdaf_wsched.v`` with the hand-off file in OpenSTA, and the final database with the block's constraints as sign-off reads them, both with the views' SPEF and with recovery, removal and gated clock checks turned on as in sign-off. It compares the setup and hold slack of every endpoint and every port and the worst slack of every path group. It fails on a difference over 0.01 ps, on a slack that only one side has, and on a session that stops or reports an error. On run 14's views the check had not finished when these figures were collected, so its result on run 14 is not given here. The check was shown to fail with run 12's views, and the test was not repeated on run 14's. With the phase stream's ``-max`` input delay raised by 1 ps in a copy of the SS functional file, it failed on 199 slacks.
+``make views`` compares every file with the block's own constraints (``make check-handoff-sdc``). For each mode and corner it times ``pdaf_wsched.v`` with the hand-off file in OpenSTA, and the final database with the block's constraints as sign-off reads them, both with the views' SPEF and with recovery, removal and gated clock checks turned on as in sign-off. It compares the setup and hold slack of every endpoint and every port and the worst slack of every path group. It fails on a difference over 0.01 ps, on a slack that only one side has, and on a session that stops or reports an error. On run 14 it passed in both modes at SS, TT and FF, with the two sides within 0.0010 ps of each other, and it took about 28 min with one thread for each of its two timing sessions. The check was shown to fail with run 12's views, and the test was not repeated on run 14's. With the phase stream's ``-max`` input delay raised by 1 ps in a copy of the SS functional file, it failed on 199 slacks.
 
 When you read a hand-off file with the timing models instead of the netlist, the SRAM derates, the reset bound and the ``grant_loop`` group name objects inside the block that the models lack. OpenSTA warns on the first two and stops the read at the empty ``group_path``, before the lines that propagate the clocks and select on-chip variation. Leave that group out when you read a file with the models, as the read-back of the views does.
 
@@ -372,7 +372,7 @@ The largest margins belong to ``ph_row[5]``, whose long port net gives it the la
 
 ``make compare-model-fail`` shows that the comparison fails. On a copy of the functional SS pair it moves the rise setup arc of ``ph_valid`` 10 ps down and the rise ``max_clock_tree_path`` arc of ``clk`` 50 ps up, and passes only if the comparison fails at exactly these two arcs. It was run on run 12's views, where it did, and not on run 14's.
 
-Some of this was not checked. Only OpenSTA has read the models, and no other timer has been tried with the pair of libraries. The comparison uses the constraints' driving cells and loads only. The quarter of the boundary net delay was chosen on run 12, where the difference between the distributed and the lumped net reached a tenth of that delay (at ``scan_in[0]``), and that difference was not measured again on run 14. The writer and the block side of the comparison take their figures from the same timer. The comparison therefore shows how a timer reads the model, not whether the block's timing is right, which sign-off checks. The slacks of the models read with the hand-off files were not compared with the block's. ``make views`` ran whole on run 14 for the first time since the hand-off files were added, and it wrote every view from the final database and read them back, but the hand-off check had not finished when these figures were collected. ``make compare-model`` ran beside the read-back and the hand-off check, on the same views.
+Some of this was not checked. Only OpenSTA has read the models, and no other timer has been tried with the pair of libraries. The comparison uses the constraints' driving cells and loads only. The quarter of the boundary net delay was chosen on run 12, where the difference between the distributed and the lumped net reached a tenth of that delay (at ``scan_in[0]``), and that difference was not measured again on run 14. The writer and the block side of the comparison take their figures from the same timer. The comparison therefore shows how a timer reads the model, not whether the block's timing is right, which sign-off checks. The slacks of the models read with the hand-off files were not compared with the block's. On run 14, ``make views`` ran whole for the first time since the hand-off files were added. It wrote every view from the final database, read them back and checked the hand-off files against the block, and it ended with exit status 0 after 1 h 23 min at three threads, beside the sign-off runs. ``make compare-model`` ran beside the read-back and the hand-off check, on the same views. The tests that show the read-back, the hand-off check and the comparison failing were not repeated on run 14's views.
 
 Resets
 ------
