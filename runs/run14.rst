@@ -167,3 +167,19 @@ Cause of the clock failure
 Both pins hang on the gated leaf ``u_corr[0]/u_clock_gate/u_icg_leaf_19`` (``ICGx5_ASAP7_75t_L``, nine registers). In the project's timing session on the final database the leaf's register pins reach 60.2 ps at TT and 80.1 ps at SS. Its routed edge is 27% slower than the clock tree stage's estimate (62.9 ps at SS), the second largest such difference of the 1,393 leaves. The ECO stage held each leaf to 82 ps at SS, inside the constraints' 85 ps, and had no typical corner in its session. Sign-off's 60 ps at TT is the tighter bound for this leaf. Over all register clock pins, the TT edge is 0.63 to 0.89 times the SS edge (median 0.70), so no single SS threshold stands in for it.
 
 The ECO stage now runs ``flow/eco_clock_tt.tcl`` before its repair: a TT session on the stage's own extraction that lists every leaf whose register clock pins see more than 57 ps, which the stage then steps to a faster flavour once.
+
+ECO trial with the typical leaf list
+------------------------------------
+
+The changed stage (commits 545b707 and 0bd4b43) ran as ``make -o build/pdaf_wsched/routed.odb NUM_CORES=8 eco`` on a copy of run 14's routed database, in a clone of its own. The first attempt stopped with ``FLW-0968``: the list named the leaf by the timer's name, which the database does not find. With the database's name the stage ran through::
+
+    eco: 2 leaf drivers over 57.0 ps at TT on 19291 register clock pins
+    eco: clock leaf u_corr\[0\]/u_clock_gate/u_icg_leaf_19 (ICGx5_ASAP7_75t_L) drives register clock pins at 60.2 ps at TT
+    eco: clock leaf clk_leaf_115 (BUFx2_ASAP7_75t_R) drives register clock pins at 58.4 ps at TT
+    eco: clock leaf clk_leaf_115 to BUFx2_ASAP7_75t_L (loads at 88.2 ps)
+    eco: clock leaf u_corr\[0\]/u_clock_gate/u_icg_leaf_19 to ICGx5_ASAP7_75t_SL (register clock pins at 60.2 ps at TT)
+    eco: clk skew 53.3 ps at SS after 0 leaf flavour swaps
+    eco: 0 router markers and 0 checker markers on rerouted nets left, 5 checker calls
+    after   setup SS     23.9 ps  FF    265.6 ps   hold SS     14.7 ps  FF      3.1 ps
+
+The project's timing session at TT, which read the same 60.201 ps as sign-off at ``u_corr[0]/input_data[7]`` on run 14's final database, then read the stage's database with a fresh extraction. The worst register clock pin is now 56.25 ps (``u_xbar/rd_data[56]``, behind ``clk_leaf_112``), and the pins behind the stepped leaf are at most 56.17 ps. The final stage and sign-off's clocks check were not run on this trial.
