@@ -83,7 +83,7 @@ module pdaf_ring_node
 
   assign first_data = word_valid && word_position == 2'd1;
   assign second_data = word_valid && word_position == 2'd2;
-  assign read_high = first_data && header_ours && !header_write;
+  assign read_high = first_data && header_ours && !header_write && ring_in_valid && ignore_count == 2'd0;
   assign read_low = second_data && header_ours && !header_write;
 
   // Drop a write whose last word meets a rising ring reset, so the packet is
@@ -103,11 +103,22 @@ module pdaf_ring_node
 
   assign write_value = {write_high, word_data};
 
+  // The reset registers assert as soon as their pin falls, between edges.
+  // Registers that keep their value through a reset take it only through
+  // these flops, so that each bit of one decision sees the same value.
+  logic shadow_rst;
+  logic both_rst;
+
+  always_ff @(posedge ring_clk) begin
+    shadow_rst <= ring_rst;
+    both_rst <= ring_rst && core_rst_ring;
+  end
+
   // shadow registers
   params_t shadow;
 
   always_ff @(posedge ring_clk) begin
-    if (ring_rst) begin
+    if (shadow_rst) begin
       shadow <= DEFAULT_PARAMS;
     end else if (write_now) begin
       case (header_register)
@@ -138,12 +149,19 @@ module pdaf_ring_node
   logic busy;
   logic apply_command;
   logic apply_accepted;
+  logic apply_taken;
   logic resend_now;
 
-  assign busy = apply_toggle != ack_seen || resend_pending;
+  assign busy = apply_taken || apply_toggle != ack_seen || resend_pending;
   assign apply_command = write_now && header_register == REG_CONTROL && write_value[0];
   assign apply_accepted = apply_command && !busy;
   assign resend_now = resend_pending && !core_rst_ring;
+
+  // Register the apply decision, because write_now sees the ring reset
+  // asynchronously. The staging set and the toggle then follow one flop.
+  always_ff @(posedge ring_clk) begin
+    apply_taken <= apply_accepted;
+  end
 
   // A core reset empties the core's handshake, so both toggles restart at zero
   // and the staging set is sent again once the core reset has ended.
@@ -151,7 +169,7 @@ module pdaf_ring_node
     if (core_rst_ring) begin
       apply_toggle <= 1'b0;
       resend_pending <= 1'b1;
-    end else if (apply_accepted || resend_now) begin
+    end else if (apply_taken || resend_now) begin
       apply_toggle <= ~apply_toggle;
       resend_pending <= 1'b0;
     end
@@ -160,9 +178,9 @@ module pdaf_ring_node
   // Load the staging set only when no apply is in flight, because the core may
   // copy it at any time until the acknowledge returns. A ring reset alone keeps it.
   always_ff @(posedge ring_clk) begin
-    if (ring_rst && core_rst_ring) begin
+    if (both_rst) begin
       staging <= DEFAULT_PARAMS;
-    end else if (apply_accepted) begin
+    end else if (apply_taken) begin
       staging <= shadow;
     end
   end
@@ -224,7 +242,7 @@ module pdaf_ring_node
     read_value = 32'd0;
     case (header_register)
       REG_ID: read_value = BLOCK_ID;
-      REG_STATUS: read_value = {29'd0, params_valid, apply_ignored, busy};
+      REG_STATUS: read_value = {29'd0, params_valid || !busy, apply_ignored, busy};
       REG_Q_D: read_value = {8'd0, shadow.q_d};
       REG_Q_V: read_value = {8'd0, shadow.q_v};
       REG_R: read_value = {8'd0, shadow.r};

@@ -1384,8 +1384,9 @@ module pdaf_wsched_tb;
     // Check truncated packets from upstream are passed on and not acted on
     ring_packet(RING_NODE_ID, 1'b1, REG_R, value, 1, TAG_PASS);
     ring_packet(RING_NODE_ID, 1'b1, REG_R, value, 2, TAG_PASS);
-    // A truncated read may or may not have its word replaced, so only its valid is checked
-    ring_packet(RING_NODE_ID, 1'b0, REG_R, value, 2, TAG_ANY);
+    ring_packet(RING_NODE_ID, 1'b0, REG_R, value, 2, TAG_PASS);
+    ring_packet(RING_NODE_ID, 1'b0, REG_ID, value, 2, TAG_PASS);
+    ring_packet(RING_NODE_ID, 1'b0, REG_STATUS, value, 2, TAG_PASS);
     expect_shadows("after truncated packets");
     ring_packet(RING_NODE_ID, 1'b1, REG_P0_V, value, 2, TAG_PASS);
     ring_write(REG_R, value);

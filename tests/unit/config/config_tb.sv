@@ -436,6 +436,7 @@ module config_tb;
     int unsigned first;
     params_t     set;
     logic [31:0] status;
+    logic [7:0]  short_reads[3] = '{REG_ID, REG_Q_D, REG_STATUS};
     $display("test truncated: packets shorter than three words from upstream");
     set = random_params();
     write_params(set);
@@ -448,10 +449,14 @@ module config_tb;
     read_status(status);
     check(!status[0], "truncated apply started an apply");
 
-    // a truncated read answers its first word only and changes nothing
-    send_words('{header(RING_NODE_ID, 1'b0, REG_ID), 16'h0000}, '{1, 0}, first);
-    wait_observed(first + 2);
-    check(observed[first + 2] == {1'b1, BLOCK_ID[31:16]}, "truncated read answers its first word");
+    // a truncated read is forwarded unchanged and changes nothing
+    foreach (short_reads[index]) begin
+      logic [15:0] word;
+      word = $urandom();
+      send_words('{header(RING_NODE_ID, 1'b0, short_reads[index]), word}, '{1, 1}, first);
+      wait_observed(first + 2);
+      check(observed[first + 2] == {1'b1, word}, $sformatf("truncated read of register %h forwarded unchanged", short_reads[index]));
+    end
     expect_shadow(set, "truncated");
 
     // a run longer than a packet is acted on for its first three words
@@ -677,6 +682,29 @@ module config_tb;
     traffic_on = 1'b0;
   endtask
 
+  // Read STATUS back to back from the release of a core reset, starting at
+  // each of the five read slots in turn, so that reads fall in the cycle in
+  // which the resend is acknowledged. The core holds a valid set once apply
+  // busy clears.
+  task automatic test_status_after_core_reset();
+    logic [31:0] status;
+    int          reads;
+    $display("test status_after_core_reset: STATUS at every read slot of a resend");
+    for (int trial = 0; trial < 40; trial++) begin
+      int phase;
+      phase = trial % 5;
+      pulse_core_reset(16);
+      ring_idle(phase);
+      reads = 0;
+      do begin
+        read_status(status);
+        reads++;
+        check(status[0] || status[2], $sformatf("trial %0d read %0d: status %b shows no apply busy and no valid set", trial, reads, status[2:0]));
+      end while (status[0] && reads < 400);
+      check(status[2:0] == 3'b100, $sformatf("trial %0d: status %b after the resend", trial, status[2:0]));
+    end
+  endtask
+
   task automatic test_resend();
     params_t     set;
     params_t     other;
@@ -807,6 +835,7 @@ module config_tb;
     end
     if (test_name == "all" || test_name == "resets") begin
       test_core_reset_in_apply();
+      test_status_after_core_reset();
       test_resend();
       test_counters();
     end
