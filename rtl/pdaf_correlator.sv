@@ -29,6 +29,7 @@ module pdaf_correlator
 );
 
   localparam int POSITION_BITS = $clog2(BUF_ENTRIES);
+  localparam int COUNT_BITS = $clog2(BUF_ENTRIES + 1);
 
   // Words of one row for one pass, relative to the hull's first word
   typedef struct packed {
@@ -141,7 +142,7 @@ module pdaf_correlator
 
   // Grant loop: the request register reloads in the cycle of its grant and
   // holds on a loss, so the loser retries in the next cycle.
-  logic [3:0] free_entries;
+  logic [COUNT_BITS-1:0] free_entries;
   logic       credit_ok;
   logic       advance;
   logic       load;
@@ -250,7 +251,7 @@ module pdaf_correlator
   logic [63:0]              input_data;
   logic [BUF_ENTRIES-1:0][63:0] buffer;
   logic [POSITION_BITS-1:0] head;
-  logic [3:0]               held;
+  logic [COUNT_BITS-1:0]   held;
 
   always_ff @(posedge gated_clk) begin
     if (rst) begin
@@ -342,7 +343,7 @@ module pdaf_correlator
   // start only once the previous pass's sums have been taken.
   assign pass_end_busy = pass_valid | (stage1_valid & stage1_pass_end) | (stage2_valid & stage2_pass_end) | (stage3_valid & stage3_pass_end);
 
-  assign step_issue = compute_active & (compute_setup == 2'd0) & (held > compute_geometry.span) & ~(pass_start_step & pass_end_busy);
+  assign step_issue = compute_active & (compute_setup == 2'd0) & (held > COUNT_BITS'(compute_geometry.span)) & ~(pass_start_step & pass_end_busy);
   assign pop_count = row_end_step ? compute_geometry.span + 4'd1 : 4'd1;
   assign queue_pop = step_issue & pass_end_step & last_compute_pass;
 
@@ -390,31 +391,31 @@ module pdaf_correlator
       head <= '0;
       held <= '0;
     end else begin
-      held <= held + 4'(input_valid) - (step_issue ? pop_count : 4'd0);
+      held <= held + COUNT_BITS'(input_valid) - (step_issue ? COUNT_BITS'(pop_count) : '0);
       if (step_issue) begin
-        head <= wrap_position({1'b0, head} + 5'(pop_count));
+        head <= wrap_position({1'b0, head} + (POSITION_BITS+1)'(pop_count));
       end
     end
   end
 
   // Form both credit counts ahead of the grant, which then only selects
   // one, to keep the adder out of the grant loop.
-  logic [3:0] credits_kept;
-  logic [3:0] credits_used;
+  logic [COUNT_BITS-1:0] credits_kept;
+  logic [COUNT_BITS-1:0] credits_used;
 
-  assign credits_kept = free_entries + (step_issue ? pop_count : 4'd0);
-  assign credits_used = credits_kept - 4'd1;
+  assign credits_kept = free_entries + (step_issue ? COUNT_BITS'(pop_count) : '0);
+  assign credits_used = credits_kept - COUNT_BITS'(1);
 
   always_ff @(posedge gated_clk) begin
     if (rst) begin
-      free_entries <= 4'(BUF_ENTRIES);
+      free_entries <= COUNT_BITS'(BUF_ENTRIES);
       credit_ok <= 1'b1;
     end else if (load) begin
       free_entries <= credits_used;
-      credit_ok <= credits_used != 4'd0;
+      credit_ok <= credits_used != '0;
     end else begin
       free_entries <= credits_kept;
-      credit_ok <= credits_kept != 4'd0;
+      credit_ok <= credits_kept != '0;
     end
   end
 
@@ -433,8 +434,8 @@ module pdaf_correlator
     stage1_pass_last <= last_compute_pass;
     stage1_pass <= compute_pass;
     stage1_seq <= compute_window.seq;
-    stage1_left_select <= BUF_ENTRIES'(1) << wrap_position({1'b0, head} + 5'(compute_geometry.left_offset));
-    stage1_right_select <= BUF_ENTRIES'(1) << wrap_position({1'b0, head} + 5'(compute_geometry.right_offset));
+    stage1_left_select <= BUF_ENTRIES'(1) << wrap_position({1'b0, head} + (POSITION_BITS+1)'(compute_geometry.left_offset));
+    stage1_right_select <= BUF_ENTRIES'(1) << wrap_position({1'b0, head} + (POSITION_BITS+1)'(compute_geometry.right_offset));
     stage1_left_lane <= compute_window.x0[1:0];
     stage1_right_lane <= compute_geometry.right_lane;
   end
@@ -601,12 +602,12 @@ module pdaf_correlator
   end
 
   // Keep the clock running while any work or read is outstanding
-  assign busy = request_active | (queue_count != 2'd0) | req_valid | release_window | (free_entries != 4'(BUF_ENTRIES)) | input_valid | stage1_valid | stage2_valid | stage3_valid | pass_valid;
+  assign busy = request_active | (queue_count != 2'd0) | req_valid | release_window | (free_entries != COUNT_BITS'(BUF_ENTRIES)) | input_valid | stage1_valid | stage2_valid | stage3_valid | pass_valid;
 
   // Check the handshakes
   always_ff @(posedge clk) begin
     start_when_free: assert (rst || !start || free);
-    buffer_room: assert (rst || !input_valid || held != 4'(BUF_ENTRIES));
+    buffer_room: assert (rst || !input_valid || held != COUNT_BITS'(BUF_ENTRIES));
   end
 
 endmodule

@@ -9,7 +9,7 @@ package pdaf_pkg;
   localparam int NUM_SLOTS = 16;
   localparam int QUEUE_DEPTH = 16;
   localparam int ROB_DEPTH = 32;
-  localparam int BUF_ENTRIES = 14;
+  localparam int BUF_ENTRIES = 19;
   localparam int READ_LATENCY = 5;
 
   // band geometry

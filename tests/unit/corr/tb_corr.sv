@@ -411,9 +411,11 @@ module tb_corr;
     return w;
   endfunction
 
-  // One correlator alone: a grant in every cycle of a window
+  // One correlator alone: a grant in every cycle of a window, at pass bases
+  // across the accepted range and at both of its ends
   task automatic run_rate();
-    int bases [2] = '{-16, 8};
+    int bases [4] = '{-16, 8, -40, 33};
+    int first_bases [3] = '{-16, -40, 9};
     foreach (bases[n]) begin
       for (int lane = 0; lane < 4; lane++) begin
         window_t w;
@@ -437,20 +439,22 @@ module tb_corr;
       end
     end
 
-    // Four passes at bases -16 to +8 in one window
-    for (int lane = 0; lane < 4; lane++) begin
-      window_t w;
-      longint cycles;
-      int expected;
-      w = make_window(100 + lane, 64, 8, 3, -16, 4);
-      expected = window_reads(w);
-      first_grant[0] = -1;
-      issue_window(0, w);
-      drain(10000);
-      cycles = final_grant[0] - first_grant[0] + 1;
-      $display("rate: bases -16 to +8, x0 mod 4 = %0d: %0d reads in %0d cycles", lane, expected, cycles);
-      if (cycles != longint'(expected)) begin
-        fail($sformatf("four passes at lane %0d: %0d reads took %0d cycles", lane, expected, cycles));
+    // Four passes in one window, from the middle and from each end of the range
+    foreach (first_bases[n]) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        window_t w;
+        longint cycles;
+        int expected;
+        w = make_window(100 + lane, 64, 8, 3, first_bases[n], 4);
+        expected = window_reads(w);
+        first_grant[0] = -1;
+        issue_window(0, w);
+        drain(10000);
+        cycles = final_grant[0] - first_grant[0] + 1;
+        $display("rate: bases %0d to %0d, x0 mod 4 = %0d: %0d reads in %0d cycles", first_bases[n], first_bases[n] + 24, lane, expected, cycles);
+        if (cycles != longint'(expected)) begin
+          fail($sformatf("four passes from base %0d at lane %0d: %0d reads took %0d cycles", first_bases[n], lane, expected, cycles));
+        end
       end
     end
   endtask
