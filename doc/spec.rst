@@ -49,7 +49,7 @@ Units
      -
      - Clock gate cell, two-flop synchronizer, reset synchronizer.
 
-``NUM_CORR`` in ``pdaf_pkg`` sets the number of correlators. The accepted range is 6 to 10 and the block is built with 8.
+``NUM_CORR`` in ``pdaf_pkg`` sets the number of correlators. The accepted range is 6 to 10 and the block is built with 6.
 
 Band
 ----
@@ -217,7 +217,7 @@ Sizes and margins
    * - Alignment buffer, 14 words
      - A step holds up to 6 words (two of left samples and four of the eleven right samples at column offset 2 or 3, for pass bases in -16..+8). With an entry reserved one cycle before the grant, 5 cycles of latency and one cycle into the buffer, 7 words are in flight at one word per cycle. 6 + 7 + 1 spare gives 14. Beyond -40..+40 a step would need more than 14 words, so such descriptors are rejected.
    * - Throughput
-     - A 64x8 window at 16 hypotheses reads 2 passes x 8 rows x 19 words = 304 words. 32 such windows read about 9,700 words, at least 1,216 cycles on eight banks. The bound is 1,700 cycles from the first descriptor to the 32nd result with 8 correlators, and it scales inversely with the correlator count.
+     - A 64x8 window at 16 hypotheses reads 2 passes x 8 rows x 19 words = 304 words. 32 such windows read about 9,700 words, at least 1,216 cycles on eight banks. The bound is 1,700 cycles from the first descriptor to the 32nd result with 8 correlators. It scales inversely with the correlator count from 6 to 8. More correlators share the eight banks and do not shorten it (1,612 to 1,647 cycles on the three throughput cases with ``NUM_CORR`` at 10).
    * - Read latency
      - 5 cycles from grant to correlator input register, against a limit of 6.
    * - Outstanding windows
