@@ -84,7 +84,7 @@ Ports
      - out
      - 1, 16
      - ``ring_clk``
-     - Ring words to the next node, two cycles after they arrived.
+     - Ring words to the next node.
    * - ``test_mode``
      - in
      - 1
@@ -175,7 +175,7 @@ Every accepted descriptor gives exactly one result, and results leave in the ord
      - The curve minimum lies at its first or last hypothesis. The fraction is 0.
    * - 57
      - flat
-     - The minimum equals its right neighbour. The fraction is 0.
+     - An interior minimum equals its right neighbour. The fraction is 0.
    * - 58
      - rejected
      - The descriptor failed a check. Nothing was read and the filter was not updated.
@@ -184,7 +184,7 @@ Every accepted descriptor gives exactly one result, and results leave in the ord
      - A row of the window was overwritten before the window became ready. The filter was not updated.
    * - 60
      - saturated
-     - A filter value of this subject saturated since its last result.
+     - A step that this measurement used saturated or gave a non-positive ``S`` (see the specification, Two-state filter). Clear on init, rejected and evicted results.
    * - 61
      - init
      - The filter was started from this measurement.
@@ -195,7 +195,7 @@ Every accepted descriptor gives exactly one result, and results leave in the ord
 Configuration ring
 ------------------
 
-Words are 16 bits with a valid bit, one per ``ring_clk`` cycle. A packet is a header word followed by two data words in consecutive cycles, and packets are separated by at least one idle cycle. The node forwards every word it receives two cycles later. It counts the words of a packet from the last idle cycle, and it acts on a packet only when it has all three words. A shorter packet is forwarded unchanged.
+Words are 16 bits with a valid bit, one per ``ring_clk`` cycle. A packet is a header word followed by two data words in consecutive cycles, and packets are separated by at least one idle cycle. The node forwards every word it receives. A word sampled at a ``ring_clk`` edge is driven on ``ring_out`` from the next edge. It counts the words of a packet from the last idle cycle, and it acts on a packet only when it has all three words. A shorter packet is forwarded unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -282,19 +282,19 @@ Filter parameters are signed 24-bit values with 14 fraction bits. Bits 31:24 of 
      - ``RESULTS``
      - RO
      - 0
-     - Windows retired.
+     - Results, rejected and evicted ones included, 16 bits, wrapping.
    * - 0x12
      - ``REJECTED``
      - RO
      - 0
-     - Descriptors rejected.
+     - Descriptors rejected, 16 bits, wrapping.
    * - 0x13
      - ``EVICTED``
      - RO
      - 0
-     - Windows evicted.
+     - Windows evicted, 16 bits, wrapping.
 
-Registers 0x04 to 0x08 are shadow registers in the ring domain. They reach the filter only through an apply. The counters are snapshots taken in the core and copied to the ring domain by a handshake, so they lag the core by a few ``ring_clk`` cycles. Reads of unlisted addresses return 0.
+Registers 0x04 to 0x08 are shadow registers in the ring domain. They reach the filter only through an apply. The counters are snapshots taken in the core and copied to the ring domain by a handshake, so they lag the core by at most 8 ``ring_clk`` cycles plus 8 ``clk`` cycles. A core reset clears them, and a ring reset alone leaves them. A read in the first packet after a ring reset can still return the counts from the start of that reset. Reads of unlisted addresses return 0.
 
 Reset timing at the ports
 -------------------------
@@ -342,10 +342,14 @@ Conflicts and their outcomes
      - The window wins. Its rows are pinned and the writer waits until the window's last read is granted.
    * - The writer starts a row in a slot that a queued, not yet ready window needs
      - The window is retired with the evicted flag, in order.
+   * - A descriptor and a phase beat that transfer within 4 ``clk`` cycles of each other
+     - The block takes them in either order. A word 0 counts from its commit, so a descriptor accepted while that word 0 waits for a pin sees the old row.
    * - A descriptor arrives while 16 windows are queued or 32 are outstanding
      - ``dsc_ready`` stays low until an entry frees.
    * - An apply during traffic
      - The block stops accepting descriptors, lets every accepted window finish with the old set, copies the set, recomputes the gains of all subjects and then accepts again. Every descriptor is processed with exactly one set.
+   * - A descriptor around an apply
+     - The block stops accepting within 4 ``clk`` cycles of the ``ring_clk`` edge that loads the staging set, which is the second edge after the one sampling the apply's second data word. A descriptor accepted before then uses the old set.
    * - A second apply before the first is acknowledged
      - It is ignored and ``STATUS`` bit 1 is set.
    * - A ring write to a shadow register during a drain

@@ -62,6 +62,8 @@ For each slot the writer keeps a valid bit, the row tag and a complete bit. A ro
 * A beat with the next expected word index and the current row tag is written. Word 127 sets the complete bit.
 * Any other beat is accepted and dropped, and the current row stays incomplete until a new word 0 starts it again.
 
+The writer takes a beat every cycle, except for one cycle at each word 0 and while that word 0 waits for a pin.
+
 After a core reset no slot is valid, so beats before the first word 0 are dropped. A row is complete only if all its 128 words were written in sequence since its word 0.
 
 The hold cycle serves the scheduler. The previous row's complete bit is visible in it, so a window that needs that row and the row about to be overwritten becomes ready in the hold cycle and pins the slot. The writer then waits until the window's last read is granted. While ``ph_ready`` is low the front end waits, and it resumes as soon as the pin is released.
@@ -71,7 +73,7 @@ Window scheduling
 
 A descriptor names a window of ``W`` columns from ``x0`` and ``H`` rows from row tag ``y0``, a first shift ``sbase`` and ``P`` passes of 8 hypotheses. Hypothesis ``k`` has shift ``s = sbase + k`` and compares left column ``x`` with right column ``x + s``. A positive shift therefore means that the right image is displaced towards higher columns. The checks in the interface page reject any window that would read a column outside 0..511 or a shift outside -40..+40. A rejected descriptor takes a sequence number and gives a result with the rejected flag, in order.
 
-Accepted windows wait in a queue of 16 entries. An entry tracks which of its rows are resident from the writer's slot table and its row events. It becomes ready in the first cycle in which all its rows are resident and no slot of it is being committed, and from the end of that cycle its rows are pinned. Each cycle the oldest ready window is issued to the lowest-numbered free correlator. The pins are released in the cycle in which the correlator's last read is granted, because every later write to that bank enters the bank pipeline behind the read.
+Accepted windows wait in a queue of 16 entries. An entry tracks which of its rows are resident from the writer's slot table and its row events. It becomes ready in the first cycle in which all its rows are resident and no slot of it is being committed, and from the end of that cycle its rows are pinned. A window whose rows are resident becomes ready and pins them even while a row start waits for one of its slots, so the writer waits as long as such windows arrive. Each cycle the oldest ready window is issued to the lowest-numbered free correlator. The pins are released in the cycle in which the correlator's last read is granted, because every later write to that bank enters the bank pipeline behind the read.
 
 An entry whose row has been replaced by a newer row is evicted. A row tag is newer than another when their difference modulo 4,096 lies in 1..2,047. This holds whether the newer row arrives while the window waits or was already in the slot when the descriptor was accepted. An evicted window gives a result with the evicted flag, in order. Rows that have not arrived yet are waited for.
 
@@ -128,7 +130,7 @@ The passes of a window arrive in order from one correlator and form a curve ``C[
 
 ``d = (a - c) / (2 (max(a, c) - b))``
 
-with ``d = 0`` and the edge flag when ``m`` is 0 or ``8P-1``. Because the lowest index wins a tie, ``a`` is always larger than ``b``. When ``c = b`` the curve is flat at the minimum, and ``d = 0`` with the flat flag. The measured shift ``sbase + m + d`` is a signed 16-bit value with 8 fraction bits, and ``d`` is rounded half to even at the eighth fraction bit. Note that ``|d|`` is at most 0.5.
+with ``d = 0`` and the edge flag when ``m`` is 0 or ``8P-1``. Because the lowest index wins a tie, ``a`` is always larger than ``b``. When ``c = b`` at an interior minimum the curve is flat there, and ``d = 0`` with the flat flag. The measured shift ``sbase + m + d`` is a signed 16-bit value with 8 fraction bits, and ``d`` is rounded half to even at the eighth fraction bit. Note that ``|d|`` is at most 0.5.
 
 Reorder and retirement
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -144,7 +146,7 @@ Each of the 8 subjects has a filter state of defocus ``d`` and velocity ``v`` (p
 * A product ``x*y`` is ``x*y / 2^14`` rounded half to even, then saturated.
 * A quotient ``x/y`` is ``x * 2^14 / y`` rounded half to even, then saturated.
 * When ``S`` is zero or negative, both gains are 0.
-* Any saturation, or a non-positive ``S``, sets the saturated flag on the subject's next result.
+* Any saturation, or a non-positive ``S``, in the steps that a measurement uses, the gains computed ahead of it included, sets the saturated flag on that measurement's result.
 
 For each measurement:
 
@@ -170,7 +172,7 @@ Rejected and evicted windows leave their subject's state as it is. The precomput
 Configuration
 -------------
 
-The ring node sits in the ``ring_clk`` domain. It forwards every word after exactly two cycles, answers reads in place and writes the shadow registers. An apply command copies the shadow registers into a staging set and toggles a request to the core. Nothing writes the staging set until the core's acknowledge has returned, so the core can copy it without a qualifying signal of its own. An apply that arrives while one is pending is ignored and sets ``STATUS`` bit 1.
+The ring node sits in the ``ring_clk`` domain. It forwards every word, answers reads in place and writes the shadow registers. An apply command copies the shadow registers into a staging set and toggles a request to the core. Nothing writes the staging set until the core's acknowledge has returned, so the core can copy it without a qualifying signal of its own. An apply that arrives while one is pending is ignored and sets ``STATUS`` bit 1.
 
 In the core, the synchronized request makes the scheduler stop accepting descriptors. When no descriptor is outstanding the core copies the staging set into its active set, the track unit recomputes the gains of all subjects, and the core toggles the acknowledge. The status counters cross the other way by the same kind of toggle handshake, as a snapshot that the core renews each time the previous one has been acknowledged.
 
@@ -197,7 +199,7 @@ Each reset pin is asserted asynchronously and released synchronously in every do
 
 The clear acts without regard to the clock of the neighbour at the port. When one reset is asserted alone while that neighbour is running, the neighbour can sample ``ph_ready``, ``dsc_ready``, ``res_valid`` or ``ring_out_valid`` inside its setup window. The 1.0 ns bound limits the delay from the pin to the port, but it does not remove this case. You must therefore treat a reset assertion as the end of the traffic on the affected interfaces, with the neighbour reset at the same time or idle.
 
-A core reset alone clears the band slot table, the queue, the correlators, the reorder buffer and the subject states, returns the active parameter set to its reset constants and discards every accepted descriptor. The ring side sees the core reset through its own synchronizer. When the core reset ends, the ring side sends its staging set again by the apply handshake, and ``dsc_ready`` stays low until that set is active. ``ring_clk`` must therefore run for the core to accept descriptors after a reset.
+A core reset alone clears the band slot table, the queue, the correlators, the reorder buffer and the subject states, returns the active parameter set to its reset constants and discards every accepted descriptor. The ring side sees the core reset through its own synchronizer. When the core reset ends, the ring side sends its staging set again by the apply handshake, and ``dsc_ready`` stays low until that set is active. ``ring_clk`` must therefore run for the core to accept descriptors after a reset. From the first ``ring_clk`` edge after ``rst_n`` falls until the re-sent set is acknowledged, ``STATUS`` bit 0 reads 1 and bit 2 reads 0, and an apply is ignored and sets bit 1. An apply that this first edge acts on is staged, and its set is the one re-sent.
 
 A ring reset alone returns the node and the shadow registers to their defaults and clears the sticky status bit. It leaves the staging set, the apply handshake and the whole core alone. The node ignores ``ring_in_valid`` for three ``ring_clk`` cycles after the ring reset is released. When both resets are asserted together, the staging set returns to its defaults as well. The two count as together when both are held in the ring domain at one ``ring_clk`` edge. The core reset is held there until the third ``ring_clk`` edge after ``rst_n`` rises, and a ring reset that begins within that time also counts.
 
@@ -217,7 +219,7 @@ Sizes and margins
    * - Alignment buffer, 14 words
      - A step holds up to 6 words (two of left samples and four of the eleven right samples at column offset 2 or 3, for pass bases in -16..+8). With an entry reserved one cycle before the grant, 5 cycles of latency and one cycle into the buffer, 7 words are in flight at one word per cycle. 6 + 7 + 1 spare gives 14. Beyond -40..+40 a step would need more than 14 words, so such descriptors are rejected.
    * - Throughput
-     - A 64x8 window at 16 hypotheses reads 2 passes x 8 rows x 19 words = 304 words. 32 such windows read about 9,700 words, at least 1,216 cycles on eight banks. The bound is 1,700 cycles from the first descriptor to the 32nd result with 8 correlators. It scales inversely with the correlator count from 6 to 8. More correlators share the eight banks and do not shorten it (1,612 to 1,647 cycles on the three throughput cases with ``NUM_CORR`` at 10).
+     - A 64x8 window at 16 hypotheses reads 2 passes x 8 rows x 19 words = 304 words. 32 such windows read about 9,700 words, at least 1,216 cycles on eight banks. The windows have ``x0`` random and ``sbase`` random in -16..0, so every pass base lies in -16..+8. The bound is 1,700 cycles from the first descriptor to the 32nd result with 8 correlators. It scales inversely with the correlator count from 6 to 8. More correlators share the eight banks and do not shorten it (1,612 to 1,647 cycles on the three throughput cases with ``NUM_CORR`` at 10).
    * - Read latency
      - 5 cycles from grant to correlator input register, against a limit of 6.
    * - Outstanding windows
