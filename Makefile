@@ -227,6 +227,7 @@ checks: $(OUT)/final.gds
 	DESIGN_ODB=$(OUT)/final.odb $(OPENROAD) scripts/check_vt_share.tcl || failed=1; \
 	scripts/check_timing_targets.sh $(OUT)/final.odb || failed=1; \
 	scripts/check_reset_x.sh || failed=1; \
+	scripts/check_reset_capture.sh || failed=1; \
 	scripts/check_reset_release.sh || failed=1; \
 	scripts/check_read_latency.sh || failed=1; \
 	scripts/check_scan_shift.sh $(OUT)/final.odb || failed=1; \

@@ -37,7 +37,7 @@ reason = "scan flops are swapped in and stitched into nine chains after placemen
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "both pin resets enter each domain through its own two-flop reset synchronizer"
+reason = "each pin reset sets its domain's reset register at once and releases it through two flops; a register that keeps its value through a reset takes the reset register only through a flop of its own, which scripts/check_reset_capture.sh checks on the RTL, since this check does not judge reset-domain crossings"
 
 # Apply and snapshot handshakes
 [[crossing]]
@@ -48,7 +48,7 @@ reason = "toggle handshakes between clk and ring_clk, each through a pdaf_sync t
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.staging", "u_cfgsync.snapshot_counts"]
-reason = "the staging set and the counter snapshot are held from their toggle until the acknowledge returns"
+reason = "the ring node loads the staging set from its registered apply decision at the edge that flips the toggle, and holds it until the acknowledge returns; the counter snapshot is held from its toggle until the acknowledge returns"
 
 # Reserved descriptor bits
 [[allow]]
