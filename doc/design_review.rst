@@ -178,3 +178,38 @@ These findings came from reading release 1.0's hand-off views against the block 
      - high
      - ``flow/eco_clock_tt.tcl`` lists, in a TT session on the ECO stage's extraction, the leaves whose register clock pins see more than 57 ps, and the stage steps each to a faster flavour.
      - The ECO trial on run 14's routed database (``runs/run14.rst``). Open until the final stage and sign-off's clocks check have run on a database that the changed stage wrote.
+
+RTL findings after release 1.0
+------------------------------
+
+These findings came from reading the RTL of commit 3a8004b against the requirements, the interface and the specification. The buffer change alters the plan, so it is recorded here in the same form as the plan's review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The reset registers assert as soon as their pin falls, between ``ring_clk`` edges. The staging set and the apply toggle took the apply decision and the both-resets term straight from them, so a ring reset that fell in the setup window of the deciding edge could load some staging bits and not others, or flip the toggle with part of the set loaded. The core then applies a set that the host never wrote.
+     - high
+     - The apply decision, the both-resets term and the shadow registers' reset each come from one flop, and the staging set and the toggle follow those flops one edge later. Apply busy includes the registered decision.
+     - ``scripts/check_reset_capture.sh`` in ``make checks``, which fails on the ring node of 3a8004b. Unit test ``tests/unit/config`` and bench runs ``ring`` and ``resets`` for the edge rules. Zero-delay simulation cannot show the tear itself, and sign-off's ``crossings`` check does not judge reset-domain crossings.
+   * - F2
+     - A two-word read packet (header and one data word) left with its data word replaced by the upper half of the register, although a shorter packet must be forwarded unchanged.
+     - medium
+     - A read replaces its first data word only when ``ring_in_valid`` shows a third word in that cycle and the node is not ignoring input.
+     - Unit test ``tests/unit/config`` (two-word reads of ``ID``, ``Q_D`` and ``STATUS``, which fail on 3a8004b). Bench run ``ring``.
+   * - F3
+     - At pass bases out to -40 and +33 a step holds up to 12 words, and the 14-entry buffer made a correlator wait: 216 words took 451 cycles at base -40 or +33, and four passes from -40 took 1,128 cycles for 768 words.
+     - medium
+     - Buffer of 19 entries (12 held, 7 in flight).
+     - Unit test ``tests/unit/corr`` (one word per cycle at pass bases -16, +8, -40 and +33 and over four passes from -16, -40 and +9, at every alignment; fails at 14 and 18 entries). Bench runs ``throughput``.
+   * - F4
+     - A STATUS read in the ``ring_clk`` cycle in which a re-send's acknowledge was seen returned neither bit 0 nor bit 2.
+     - low
+     - Bit 2 reads the valid flag or not busy.
+     - Unit test ``tests/unit/config`` (STATUS read back to back after 40 core resets, which returns 000 six times on 3a8004b).

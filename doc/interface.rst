@@ -247,7 +247,7 @@ Filter parameters are signed 24-bit values with 14 fraction bits. Bits 31:24 of 
      - ``STATUS``
      - RO, W1C
      - 0
-     - Bit 0: apply busy. Bit 1: apply ignored (sticky, cleared by writing 1). Bit 2: the core holds a valid parameter set.
+     - Bit 0: apply busy. Bit 1: apply ignored (sticky, cleared by writing 1). Bit 2: the core holds a valid parameter set. After a re-send, bit 2 is set in the cycle in which bit 0 clears.
    * - 0x04
      - ``Q_D``
      - RW

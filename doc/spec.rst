@@ -35,7 +35,7 @@ Units
    * - Correlators
      - ``pdaf_correlator``
      - ``u_corr[0..NUM_CORR-1]``
-     - Read requests, 14-word alignment buffer, sums of absolute differences.
+     - Read requests, 19-word alignment buffer, sums of absolute differences.
    * - Track unit
      - ``pdaf_track``
      - ``u_track``
@@ -112,7 +112,7 @@ Correlator
 
 For each pass ``p`` (base shift ``b = sbase + 8p``) and each row of the window, the correlator reads in ascending order every word from the lowest to the highest one that holds a left sample ``x0 .. x0+W-1`` or a right sample ``x0+b .. x0+W-1+b+7``. Words of a row at address ``16*slot + w/8`` in bank ``w mod 8`` follow each other through the banks, so an uncontended correlator reads one word per cycle.
 
-Words enter an alignment buffer of 14 entries. An entry is reserved when the request register loads, one cycle before the grant, and freed when the compute side has passed the word. A request is loaded only while an entry is free. A compute step takes four left columns ``x .. x+3`` and the eleven right columns ``x+b .. x+b+10`` at any column alignment and adds, for each of the 8 hypotheses ``k``:
+Words enter an alignment buffer of 19 entries. An entry is reserved when the request register loads, one cycle before the grant, and freed when the compute side has passed the word. A request is loaded only while an entry is free. A compute step takes four left columns ``x .. x+3`` and the eleven right columns ``x+b .. x+b+10`` at any column alignment and adds, for each of the 8 hypotheses ``k``:
 
 ``sum[k] += |L[x] - R[x+b+k]| + |L[x+1] - R[x+1+b+k]| + |L[x+2] - R[x+2+b+k]| + |L[x+3] - R[x+3+b+k]|``
 
@@ -172,7 +172,7 @@ Rejected and evicted windows leave their subject's state as it is. The precomput
 Configuration
 -------------
 
-The ring node sits in the ``ring_clk`` domain. It forwards every word, answers reads in place and writes the shadow registers. An apply command copies the shadow registers into a staging set and toggles a request to the core. Nothing writes the staging set until the core's acknowledge has returned, so the core can copy it without a qualifying signal of its own. An apply that arrives while one is pending is ignored and sets ``STATUS`` bit 1.
+The ring node sits in the ``ring_clk`` domain. It forwards every word, answers reads in place and writes the shadow registers. An apply command copies the shadow registers into a staging set and toggles a request to the core. The node decides on an apply at the ``ring_clk`` edge after the one that samples its second data word, and loads the staging set and flips the toggle one edge later from a register that holds the decision. Nothing writes the staging set until the core's acknowledge has returned, so the core can copy it without a qualifying signal of its own. An apply that arrives while one is pending is ignored and sets ``STATUS`` bit 1.
 
 In the core, the synchronized request makes the scheduler stop accepting descriptors. When no descriptor is outstanding the core copies the staging set into its active set, the track unit recomputes the gains of all subjects, and the core toggles the acknowledge. The status counters cross the other way by the same kind of toggle handshake, as a snapshot that the core renews each time the previous one has been acknowledged.
 
@@ -201,9 +201,9 @@ The clear acts without regard to the clock of the neighbour at the port. When on
 
 A core reset alone clears the band slot table, the queue, the correlators, the reorder buffer and the subject states, returns the active parameter set to its reset constants and discards every accepted descriptor. The ring side sees the core reset through its own synchronizer. When the core reset ends, the ring side sends its staging set again by the apply handshake, and ``dsc_ready`` stays low until that set is active. ``ring_clk`` must therefore run for the core to accept descriptors after a reset. From the first ``ring_clk`` edge after ``rst_n`` falls until the re-sent set is acknowledged, ``STATUS`` bit 0 reads 1 and bit 2 reads 0, and an apply is ignored and sets bit 1. An apply that this first edge acts on is staged, and its set is the one re-sent.
 
-A ring reset alone returns the node and the shadow registers to their defaults and clears the sticky status bit. It leaves the staging set, the apply handshake and the whole core alone. The node ignores ``ring_in_valid`` for three ``ring_clk`` cycles after the ring reset is released. When both resets are asserted together, the staging set returns to its defaults as well. The two count as together when both are held in the ring domain at one ``ring_clk`` edge. The core reset is held there until the third ``ring_clk`` edge after ``rst_n`` rises, and a ring reset that begins within that time also counts.
+A ring reset alone returns the node and the shadow registers to their defaults and clears the sticky status bit. It leaves the staging set, the apply handshake and the whole core alone. The node ignores ``ring_in_valid`` for three ``ring_clk`` cycles after the ring reset is released. When both resets are asserted together, the staging set returns to its defaults as well, at the next edge. The two count as together when both are held in the ring domain at one ``ring_clk`` edge. The core reset is held there until the third ``ring_clk`` edge after ``rst_n`` rises, and a ring reset that begins within that time also counts.
 
-A reset must be held for at least 16 ``ring_clk`` cycles (80 ns, 68 ``clk`` cycles). The synchronizers are cleared at once, and the logic and the handshake toggles, which are reset synchronously, return to their reset state within 6 cycles of their clock. A low pulse on a pin sets the reset of its domains at once, even when it is shorter than the minimum. The reset pins must be free of glitches.
+A reset must be held for at least 16 ``ring_clk`` cycles (80 ns, 68 ``clk`` cycles). The synchronizers are cleared at once, and the logic and the handshake toggles, which are reset synchronously, return to their reset state within 6 cycles of their clock. A low pulse on a pin sets the reset of its domains at once, even when it is shorter than the minimum. Because that happens between clock edges, a register that keeps its value through the reset, or that copies one that is being reset, takes the reset only through a flop of its own, so that every bit of it acts on the same decision. The reset pins must be free of glitches.
 
 In the functional mode ``func``, ``test_mode`` and ``scan_en`` are 0. In the scan shift mode ``shift`` both are 1: the clock gates are forced open, the reset synchronizers are bypassed, and both clocks run at 100 MHz. Nine scan chains are inserted after placement, eight on ``clk`` and one on ``ring_clk``, stitched by location. No chain ends on the first stage of a synchronizer. The reset synchronizers and the four handshake port registers are left off the chains, since the port registers have an asynchronous clear and the library has no scan flop with one.
 
@@ -216,8 +216,8 @@ Sizes and margins
 
    * - Figure
      - Derivation
-   * - Alignment buffer, 14 words
-     - A step holds up to 6 words (two of left samples and four of the eleven right samples at column offset 2 or 3, for pass bases in -16..+8). With an entry reserved one cycle before the grant, 5 cycles of latency and one cycle into the buffer, 7 words are in flight at one word per cycle. 6 + 7 + 1 spare gives 14. Beyond -40..+40 a step would need more than 14 words, so such descriptors are rejected.
+   * - Alignment buffer, 19 words
+     - A step holds every word from the lowest to the highest that it reads, and at pass bases -40 and +33 its left and right words lie up to 11 words apart (-40 with ``x0`` mod 4 = 1, +33 with 3), so a step holds up to 12 words. With an entry reserved one cycle before the grant, 5 cycles of latency and one cycle into the buffer, 7 words are in flight at one word per cycle. 12 + 7 gives 19. With 18 entries a window at those bases takes 239 cycles for 216 words. Beyond -40..+40 a step would need more than 12 words, so such descriptors are rejected.
    * - Throughput
      - A 64x8 window at 16 hypotheses reads 2 passes x 8 rows x 19 words = 304 words. 32 such windows read about 9,700 words, at least 1,216 cycles on eight banks. The windows have ``x0`` random and ``sbase`` random in -16..0, so every pass base lies in -16..+8. The bound is 1,700 cycles from the first descriptor to the 32nd result with 8 correlators. It scales inversely with the correlator count from 6 to 8. More correlators share the eight banks and do not shorten it (1,612 to 1,647 cycles on the three throughput cases with ``NUM_CORR`` at 10).
    * - Read latency

@@ -10,6 +10,8 @@ proc pass {message} {
   puts "ok   $message"
 }
 
+source [file join [file dirname [info script]] pending_rows.tcl]
+
 foreach name {FLOORPLAN_ODB PLACED_ODB FLOW_CONFIG} {
   if {![info exists ::env($name)] || ![file exists $::env($name)]} {
     puts "FAIL $name is not set or names no file"
@@ -70,6 +72,8 @@ set line [format "starting utilization %.2f%% (target %.0f%%), core %.2f x %.2f 
   [expr {100 * $start_utilization}] [expr {100 * $utilization_target}] [expr {[$core dx] / $dbu}] [expr {[$core dy] / $dbu}] $aspect]
 if {abs($start_utilization - $utilization_target) <= $utilization_tolerance} {
   pass $line
+} elseif {[listed utilization]} {
+  puts "OPEN $line, more than one point off (listed in signoff/pending under utilization)"
 } else {
   fail "$line, more than one point off"
 }

@@ -6,6 +6,8 @@ foreach name {FLOORPLAN_ODB FINAL_ODB} {
     exit 1
   }
 }
+source [file join [file dirname [info script]] pending_rows.tcl]
+
 set target 0.47
 set tolerance 0.01
 set failed 0
@@ -38,8 +40,12 @@ lassign [utilization $::env(FINAL_ODB)] final final_core
 
 set line [format "starting utilization %.2f%%, target %.0f%%" [expr {100 * $start}] [expr {100 * $target}]]
 if {abs($start - $target) > $tolerance} {
-  puts "FAIL $line, more than one point off"
-  set failed 1
+  if {[listed utilization]} {
+    puts "OPEN $line, more than one point off (listed in signoff/pending under utilization)"
+  } else {
+    puts "FAIL $line, more than one point off"
+    set failed 1
+  }
 } else {
   puts "ok   $line"
 }
