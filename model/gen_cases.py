@@ -318,6 +318,9 @@ def outstanding(name, seed):
     case = Case(name, seed, [
         "Outstanding limit: one 256x16 window at four passes, then 47 short windows,",
         "so the sequence number wraps and dsc_ready must fall at 32 outstanding.",
+        "Then a band at one shift of -3.4 and a burst of 40 one-word windows whose",
+        "curves have their minimum inside the pass, so the line fit holds back the",
+        "pass sums and each correlator is offered windows while it holds two.",
     ])
     for tag in range(16):
         case.row(tag, *case.random_row())
@@ -329,6 +332,17 @@ def outstanding(name, seed):
             case.desc(subject=subject, init=0, x0=2, y0=index % 16, width=4, height=1, sbase=-4, passes=1)
             continue
         case.desc(**case.random_window(subject, int(index < 7), (0, 15), 4, case.random.randint(1, 2), 1))
+    case.sync()
+
+    # Each interior minimum holds the line fit for 10 cycles, far longer than
+    # a one-word window takes on a correlator.
+    for tag in range(16, 32):
+        case.row(tag, *case.shifted_row(lambda x: -3.4))
+    case.sync()
+    for index in range(40):
+        x0 = case.random.randint(8, 500)
+        case.desc(subject=index % 8, init=0, x0=x0, y0=case.random.randint(16, 31), width=4, height=1,
+                  sbase=-8, passes=1)
     case.end()
     return case
 
