@@ -1,7 +1,7 @@
 RTL verification
 ================
 
-The block was verified at RTL with the self-checking testbench ``pdaf_wsched_tb`` and the sign-off command's ``design``, ``bench``, ``coverage`` and ``mutants`` checks, with ``NUM_CORR`` = 6. Every case file was regenerated with ``python3 model/gen_cases.py``, and ``python3 model/pdaf_model.py tests/cases/*.hex`` replays all nine against their expected results. The model's own test, ``python3 tests/model/test_model.py``, passes its 58 checks.
+The block was verified at RTL with the self-checking testbench ``pdaf_wsched_tb`` and the sign-off command's ``design``, ``bench``, ``coverage`` and ``mutants`` checks, with ``NUM_CORR`` = 6. ``make check-cases`` regenerates every case file and finds them equal to the committed ones, and ``python3 model/pdaf_model.py tests/cases/*.hex`` replays all nine against their expected results. The model's own test, ``python3 tests/model/test_model.py``, passes its 58 checks.
 
 You can repeat the sign-off part with::
 
@@ -10,7 +10,7 @@ You can repeat the sign-off part with::
 Bench runs
 ----------
 
-All twelve runs pass and take 2.5 s together in sign-off's bench build (the 40 s budget covers the mutant and coverage builds as well).
+All twelve runs pass in ``signoff run signoff/pdaf_wsched.toml --only design,bench,coverage -j 3`` on commit 86ffe4b. Their simulation takes 1.7 s together (``rtl_simulation_s``), of which the ``outstanding`` run takes 0.10 s. Sign-off asks for less than 40 s, because the gate-level and mutant checks repeat the runs.
 
 .. list-table::
    :header-rows: 1
@@ -27,7 +27,7 @@ All twelve runs pass and take 2.5 s together in sign-off's bench build (the 40 s
    * - ``+test=stream +case=stream``, and again with ``+full_rate``
      - 16-row and 15-row windows that become ready as the writer wraps. At full rate a correlator receives its next window in the cycle its previous one leaves the compute side.
    * - ``+test=outstanding +case=outstanding +seed=3``
-     - ``dsc_ready`` low at 32 outstanding. This seed lets one correlator hold two windows at once.
+     - ``dsc_ready`` low at 32 outstanding. A burst of 40 one-word windows at the end keeps every correlator at two queued windows with its request side idle while more windows wait to issue.
    * - ``+test=filter +case=filter +early_apply``
      - Filter arithmetic, flat curves, gains and products saturated in both signs, and every apply sent while windows are still in flight.
    * - ``+test=evict +case=evict``
@@ -37,6 +37,16 @@ All twelve runs pass and take 2.5 s together in sign-off's bench build (the 40 s
 
 Changes to the stimulus
 -----------------------
+
+The outstanding case ends with a second band, whose rows all carry a shift of -3.4, and a burst of 40 windows of one word, one row and one pass at ``sbase`` = -8. In the model 35 of them have an interior minimum, 4 are flat and 1 is at an edge. Each interior minimum holds the line fit for 10 cycles, while a correlator needs only a few cycles for such a window, so the four curve slots fill and the pass sums wait at the correlators. A correlator then holds one window whose first step waits for the previous pass to be taken and a second one whose reads are done. A probe in a scratch copy of the RTL counted 165 cycles in which ``u_corr[3]`` held two windows with its request side idle, against 3 in the case without the burst.
+
+This is the state that mutant 26 needs. With bit 1 of ``u_corr[3].queue_count``'s next value stuck at 0, the queue reads empty while it holds two windows, so ``free`` rises and a third window overwrites ``window_queue[0]`` before it has been computed. With the mutant applied by hand to ``u_corr[3]`` in a scratch copy and Verilator's assertions off, all twelve runs of the earlier cases passed. With the burst, a window with sequence number 8 overwrote the queued window 31 at 13,158 ns, nothing moved at the ports after 13,422 ns, and the outstanding run failed::
+
+    [   323.870 ns] play outstanding: 88 descriptors
+    ERROR at 60462.276 ns: watchdog: nothing moved at any port for 40000 cycles
+    BENCH FAIL: 1 errors in test outstanding
+
+The hand-applied mutant failed at bench seeds 1 to 8 when the burst held 32 or more windows, and passed at seven of the eight with 24. The unmutated RTL passed all twelve runs with the new cases.
 
 The filter case had no flat curve. Rows 12 to 15 of the band now have a left level of 100 above column 299 and right samples of 100 only on columns 339 to 371, so a 32-column window at ``x0`` = 340 matches exactly at shifts -1 and 0. Two windows use it, one with both minima inside a pass and one with the pair across the boundary between two passes. Both give the flat flag in the model and in the RTL.
 
@@ -49,34 +59,31 @@ The resets test now begins a ring reset 1 ns after each of the first five ``ring
 Coverage and mutants
 --------------------
 
-The figures below come from ``signoff run signoff/pdaf_wsched.toml --only design,bench,coverage,mutants -j 2``, with the reset pairing test in the bench. The mutant figures before it come from ``signoff run signoff/pdaf_wsched.toml --only mutants -j 2`` on the bench without it. Both runs drew the same 50 mutants. Coverage was not measured before.
+Coverage comes from ``signoff run signoff/pdaf_wsched.toml --only design,bench,coverage -j 3``, and the mutant figures from ``signoff run signoff/pdaf_wsched.toml --only mutants -j 3``, both on commit 86ffe4b. The mutant check took 380 s.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 40 30 30
 
    * - Figure
-     - Before
-     - After
+     - Result
      - Bar
    * - Lines
-     - not measured
-     - 100 % (1271 of 1271)
+     - 100 % (1282 of 1282)
      - 90 %
    * - Branches
-     - not measured
-     - 99.78 % (450 of 451)
+     - 99.78 % (454 of 455)
      - 90 %
    * - Mutants, all
-     - 29 of 30
      - 29 of 30
      - 26 of 30
    * - Mutants, control
      - 19 of 20
-     - 19 of 20
      - 14 of 20
 
 The branch left is the arm of ``pdaf_ring_node`` that holds the word count at the fourth word of a packet. The interface page says that the node acts on the first three words of a longer packet, but no run sends one.
+
+Mutant 26 is caught by the ``outstanding`` run, by the watchdog at 60462.276 ns, as in the hand-applied copy above.
 
 The two survivors cannot be seen at the ports in any use that the specification allows, so they stay listed:
 
@@ -90,9 +97,9 @@ The two survivors cannot be seen at the ports in any use that the specification 
    * - 17
      - ``u_core_reset_ring.stage2`` is never reset, so ``rst_n`` clears only the first stage of the core reset's synchronizer in the ring domain.
      - Survives. The specification (Clocks, resets and modes) requires every reset to be held for at least 16 ``ring_clk`` cycles, and the integration notes (Clocks and resets) ask for both clocks to run through it. At each ``ring_clk`` edge of the reset the second stage takes the cleared first stage, so the mutant's state equals the real one when ``rst_n`` rises. In a scratch copy of the bench, core reset pulses of 0.4 ns between two ``ring_clk`` edges, which the specification does not allow, gave the same results and counters on both designs. The only difference was that ``dsc_ready`` reopened 175 ns after the pulse instead of 194 ns, and no latency is specified for it. The reset pairing test checks the nearest behaviour that the specification gives, the release at the third edge.
-   * - 104
+   * - 105
      - ``!filter_busy`` stuck at 1 in ``u_track.idle``.
-     - Survives. An apply copies the set only when the drained count is zero, and that count reaches zero two cycles after the last result has left the port. The filter holds only windows whose results have not left the port, so it is never busy while the count is zero, and the idle term never decides. A scratch copy of the bench that looked inside the block counted no cycle with the count at zero and the filter busy in any of the twelve runs.
+     - Survives. An apply copies the set only when the drained count is zero, and that count reaches zero two cycles after the last result has left the port. The filter holds only windows whose results have not left the port, so it is never busy while the count is zero, and the idle term never decides. A probe in a scratch copy of the RTL counted no cycle with ``drained`` high and the filter busy in any of the twelve runs, the burst included.
 
 The reset pairing test was checked against a bench whose boundary was moved by one edge. With the boundary at the second edge the resets run failed at the ring reset two edges after the core reset, and with it at the fourth edge it failed at three edges::
 
@@ -194,7 +201,6 @@ At 9 and 10 the figures are no better than at 8, because eight banks deliver at 
 Open items
 ----------
 
-* Mutants 17 and 104 survive, for the reasons above.
+* Mutants 17 and 105 survive, for the reasons above.
 * No run sends a ring packet of more than three words.
-* The catch of the older draw's mutant 28 depends on the bench seed. A case that issues bursts of short windows to every correlator would catch it without one.
 * Gate-level simulation and the scan shift simulation were not run here.
