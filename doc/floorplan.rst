@@ -91,7 +91,7 @@ The static drop is checked by sign-off with 2 mW taken for each SRAM. A SRAM dra
 Clock tree
 ----------
 
-The core clock reaches 18,892 registers and the eight SRAM clock pins, and 9,792 of the registers sit behind the 90 clock gates of the correlators (one for each unit and one for each of its 14 alignment-buffer entries). A gate's registers are spread over up to 220 um of the strip, and an entry's 64 registers over about 115 um. If a gate stays where it is and drives a subtree of its own, its registers sit a whole subtree deeper than the free ones, and no later step can balance the two by construction. The tree is therefore built so that every register sees the same cells on its way from the pin, and the clock gates are copied down to the last level.
+The core clock reaches 20,920 registers and the eight SRAM clock pins, and 11,820 of the registers sit behind the 120 clock gates of the correlators (one for each unit and one for each of its 19 alignment-buffer entries). A gate's registers are spread over up to 220 um of the strip, and an entry's 64 registers over about 115 um. If a gate stays where it is and drives a subtree of its own, its registers sit a whole subtree deeper than the free ones, and no later step can balance the two by construction. The tree is therefore built so that every register sees the same cells on its way from the pin, and the clock gates are copied down to the last level.
 
 ``flow/cts.tcl`` builds it in four levels, all of them placed at computed points:
 
