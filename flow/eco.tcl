@@ -255,9 +255,6 @@ proc slow_tree_nets {} {
     while {[llength $nets] > 0} {
       set net [lindex $nets 0]
       set nets [lrange $nets 1 end]
-      if {$net eq "NULL" || $net eq ""} {
-        continue
-      }
       set name [get_full_name $net]
       if {[dict exists $seen $name]} {
         continue
