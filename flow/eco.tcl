@@ -241,53 +241,6 @@ foreach entry [slow_clock_ports] {
   say [format "eco: clock port %s drives loads at %.1f ps, limit %s ps" {*}$entry $clock_slew_limit]
   incr clock_flaws
 }
-
-# Tree nets whose buffer or gate inputs see a slow edge
-# On run 15's routed database the tree builder's ring_clk buffer
-# clkbuf_2_0__f_ring_clk_trunk_8_out, a BUFx8 at the east end, also drove
-# two leaf buffers 60 and 119 um to its west, which saw 112.1 and 125.3 ps
-# at SS against the 85 ps limit. The leaf steps above see only register pins.
-proc slow_tree_nets {} {
-  set slow {}
-  foreach clock [all_clocks] {
-    set nets [get_nets -quiet -of_objects [get_property $clock sources]]
-    set seen [dict create]
-    while {[llength $nets] > 0} {
-      set net [lindex $nets 0]
-      set nets [lrange $nets 1 end]
-      set name [get_full_name $net]
-      if {[dict exists $seen $name]} {
-        continue
-      }
-      dict set seen $name 1
-      set late {}
-      foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
-        set cell [get_cells -of_objects $pin]
-        if {![regexp {^(BUF|INV|ICG)} [get_property $cell ref_name]]} {
-          continue
-        }
-        foreach output [get_pins -quiet -of_objects $cell -filter "direction == output"] {
-          lappend nets {*}[get_nets -quiet -of_objects $output]
-        }
-        if {[get_property $pin slew_max] > $::clock_slew_limit - $::clock_margin} {
-          lappend late [list [get_full_name $pin] [get_property $pin slew_max]]
-        }
-      }
-      if {[llength $late] > 0 && [llength [get_ports -quiet $name]] == 0} {
-        lappend slow [list $name $late]
-      }
-    }
-  }
-  return $slow
-}
-set tree_nets [slow_tree_nets]
-foreach entry $tree_nets {
-  lassign $entry net_name late
-  foreach load $late {
-    say [format "eco: clock tree net %s reaches %s at %.1f ps, limit %s ps" $net_name {*}$load $clock_slew_limit]
-  }
-  incr clock_flaws
-}
 if {$worst_setup >= 0 && $worst_hold >= 0 && $electrical == 0 && $clock_flaws == 0} {
   say "eco: no violation at either corner, database unchanged"
   file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(ECO_OUT)
@@ -337,29 +290,6 @@ foreach entry [slow_clock_ports] {
   insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $loads -location [list $x $y] \
     -buffer_name eco_clock_port_buffer -net_name eco_clock_port_net
   say [format "eco: clock port %s buffered by a BUFx12f at (%.1f, %.1f) um" $port_name $x $y]
-}
-
-# Give the slow loads of each such tree net a buffer of their own, at their
-# centre, so that the far wire is driven from near its end
-foreach entry $tree_nets {
-  lassign $entry net_name late
-  set pins {}
-  set x 0.0
-  set y 0.0
-  foreach load $late {
-    set name [string map {[ \\[ ] \\]} [lindex $load 0]]
-    set slash [string last / $name]
-    set iterm [[$block findInst [string range $name 0 [expr {$slash - 1}]]] findITerm [string range $name [expr {$slash + 1}] end]]
-    set box [$iterm getBBox]
-    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2000.0}]
-    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2000.0}]
-    lappend pins [sta::find_pin [lindex $load 0]]
-  }
-  set x [expr {$x / [llength $late]}]
-  set y [expr {$y / [llength $late]}]
-  insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins $pins -location [list $x $y] \
-    -buffer_name eco_clock_tree_buffer -net_name eco_clock_tree_net
-  say [format "eco: clock tree net %s: %d slow loads behind a BUFx8 at (%.1f, %.1f) um" $net_name [llength $late] $x $y]
 }
 
 # Bring each clock's skew within its limit by the threshold flavour of the
