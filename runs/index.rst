@@ -162,3 +162,12 @@ The detailed router's memory, which no row of the table covers, is studied in ``
      - 0 router markers after eight passes; sign-off DRC pass; routing check pass
      - 125,898 cells in the final database
      - ``run14.rst``
+   * - 15
+     - RTL mends (ring node, 19-entry buffer) from a clean clone of 6f697c0; 3 h 24.6 min; sign-off fails only ``record`` (figures of run 11); project clock-tree check fails on two ``ring_clk`` leaf inputs at 125.3 ps
+     - +5.9 after the ECO; +18.0 in sign-off
+     - 0
+     - +6.0 in sign-off
+     - 0
+     - 0 router markers after seven passes; sign-off DRC pass
+     - 133,939 cells in the final database
+     - ``run15.rst``
