@@ -44,7 +44,7 @@ CTS_INPUTS := $(STAMPS)/place flow/backend.mk flow/cts.tcl flow/post_cts.tcl flo
 GRT_INPUTS := $(STAMPS)/cts flow/route.tcl
 ROUTE_INPUTS := $(STAMPS)/grt flow/pad_fill.tcl
 ECO_INPUTS := $(STAMPS)/route flow/extract.tcl flow/eco.tcl flow/eco_check.tcl flow/eco_check_run.tcl \
-	flow/eco_hold.tcl flow/eco_reroute.tcl flow/eco_finish.tcl flow/eco_after.tcl flow/eco_clock_tt.tcl \
+	flow/eco_hold.tcl flow/eco_reroute.tcl flow/eco_finish.tcl flow/eco_after.tcl flow/eco_clock_tt.tcl flow/clock_tree_walk.tcl \
 	scripts/timing_session.tcl scripts/corner_libraries.tcl $(FLOW_SDC)
 FINAL_INPUTS := $(STAMPS)/eco flow/final.tcl flow/pad_fill.tcl
 

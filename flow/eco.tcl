@@ -241,6 +241,48 @@ foreach entry [slow_clock_ports] {
   say [format "eco: clock port %s drives loads at %.1f ps, limit %s ps" {*}$entry $clock_slew_limit]
   incr clock_flaws
 }
+
+# Tree nets whose buffer, inverter or gate inputs see a slow edge
+# On run 15's routed database the tree builder's ring_clk buffer
+# clkbuf_2_0__f_ring_clk_trunk_8_out, a BUFx8 near the east edge, also drove
+# the leaf buffers clkbuf_leaf_38 and clkbuf_leaf_39 61 and 119 um to its
+# west, whose inputs saw 112.1 and 125.3 ps at SS against the 85 ps limit.
+# The leaf steps above read only the loads of the leaf drivers. The walk is
+# the project's clock-tree check's: from each clock port's database net,
+# through every buffer, inverter and clock gate, by net name
+# (flow/clock_tree_walk.tcl). The port's own net is left to the port buffer
+# above.
+source [file join [file dirname [info script]] clock_tree_walk.tcl]
+proc slow_tree_nets {} {
+  set slow {}
+  foreach clock [all_clocks] {
+    foreach port [get_property $clock sources] {
+      set walked [clock_tree_nets [get_full_name $port]]
+      foreach {name inputs} [lrange $walked 2 end] {
+        set late {}
+        foreach pin $inputs {
+          set slew [get_property $pin slew_max]
+          if {$slew > $::clock_slew_limit - $::clock_margin} {
+            lappend late [list [get_full_name $pin] $slew]
+          }
+        }
+        if {[llength $late] > 0} {
+          lappend slow [list $name $late]
+        }
+      }
+      say [format "eco: clock %s tree walked over %d nets" [get_name $clock] [expr {[llength $walked] / 2}]]
+    }
+  }
+  return $slow
+}
+set tree_nets [slow_tree_nets]
+foreach entry $tree_nets {
+  lassign $entry net_name late
+  foreach load $late {
+    say [format "eco: clock tree net %s reaches %s at %.1f ps, limit %s ps" $net_name {*}$load $clock_slew_limit]
+  }
+  incr clock_flaws
+}
 if {$worst_setup >= 0 && $worst_hold >= 0 && $electrical == 0 && $clock_flaws == 0} {
   say "eco: no violation at either corner, database unchanged"
   file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(ECO_OUT)
@@ -290,6 +332,45 @@ foreach entry [slow_clock_ports] {
   insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $loads -location [list $x $y] \
     -buffer_name eco_clock_port_buffer -net_name eco_clock_port_net
   say [format "eco: clock port %s buffered by a BUFx12f at (%.1f, %.1f) um" $port_name $x $y]
+}
+
+# Put the slow loads of each such tree net behind a buffer of their own,
+# half way from the net's driver to the loads' centre, so that neither wire
+# is longer than half the old one
+proc pin_centre {name} {
+  set name [string map {[ \\[ ] \\]} $name]
+  set slash [string last / $name]
+  set inst [[ord::get_db_block] findInst [string range $name 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL"} {
+    utl::error FLW 969 "no instance for $name"
+  }
+  set box [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
+}
+set tree_buffers 0
+foreach entry $tree_nets {
+  lassign $entry net_name late
+  set driver [get_pins -quiet -of_objects [get_nets $net_name] -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    utl::error FLW 969 "clock tree net $net_name has [llength $driver] drivers"
+  }
+  lassign [pin_centre [get_full_name $driver]] driver_x driver_y
+  set pins {}
+  set x 0.0
+  set y 0.0
+  foreach load $late {
+    lassign [pin_centre [lindex $load 0]] load_x load_y
+    set x [expr {$x + $load_x / [llength $late]}]
+    set y [expr {$y + $load_y / [llength $late]}]
+    lappend pins [sta::find_pin [lindex $load 0]]
+  }
+  set x [expr {($x + $driver_x) / 2}]
+  set y [expr {($y + $driver_y) / 2}]
+  incr tree_buffers
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $pins -location [list $x $y] \
+    -buffer_name eco_clock_tree_buffer_$tree_buffers -net_name eco_clock_tree_net_$tree_buffers
+  say [format "eco: clock tree net %s: %d slow loads behind a BUFx12f at (%.1f, %.1f) um, driver at (%.1f, %.1f) um" \
+    $net_name [llength $late] $x $y $driver_x $driver_y]
 }
 
 # Bring each clock's skew within its limit by the threshold flavour of the

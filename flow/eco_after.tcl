@@ -38,6 +38,24 @@ foreach clock [all_clocks] {
   }
   lappend clock_lines [format "eco: %s clock pins after, worst edge %.1f ps at %s" [get_name $clock] $worst $worst_pin]
 }
+# Worst edge at the inputs of the tree's buffers, inverters and gates
+source [file join [file dirname [info script]] clock_tree_walk.tcl]
+foreach clock [all_clocks] {
+  set worst 0.0
+  set worst_pin ""
+  foreach port [get_property $clock sources] {
+    foreach {name inputs} [clock_tree_nets [get_full_name $port]] {
+      foreach pin $inputs {
+        set slew [get_property $pin slew_max]
+        if {$slew > $worst} {
+          set worst $slew
+          set worst_pin [get_full_name $pin]
+        }
+      }
+    }
+  }
+  lappend clock_lines [format "eco: %s tree cell inputs after, worst edge %.1f ps at %s" [get_name $clock] $worst $worst_pin]
+}
 set report [open $::env(ECO_REPORT) a]
 foreach line [list {*}$clock_lines \
   [format "%-7s setup SS %8.1f ps  FF %8.1f ps   hold SS %8.1f ps  FF %8.1f ps" \
