@@ -32,8 +32,12 @@ proc clock_tree_nets {port_name} {
       }
       lappend inputs $pin
       foreach output [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+        # An unconnected output, such as the tree builder's dummy loads',
+        # gives the object NULL
         foreach next [get_nets -quiet -of_objects $output] {
-          lappend nets [get_full_name $next]
+          if {$next ne "NULL" && $next ne ""} {
+            lappend nets [get_full_name $next]
+          }
         }
       }
     }
