@@ -171,3 +171,12 @@ The detailed router's memory, which no row of the table covers, is studied in ``
      - 0 router markers after seven passes; sign-off DRC pass
      - 133,939 cells in the final database
      - ``run15.rst``
+   * - 15b
+     - run 15's ECO and final stages again at 26a950c, with the ECO stage's clock tree net buffer; ``ring_clk`` worst tree pin 75.0 ps at SS; project checks pass; sign-off passes every check but ``record``, which failed only on its stale pending row, and wrote ``runs/signoff.csv``
+     - +5.9 after the ECO; +18.0 in sign-off
+     - 0
+     - +6.0 in sign-off
+     - 0
+     - 0 router markers after the ECO's three checker calls; sign-off DRC pass
+     - 133,940 cells in the final database
+     - ``run15.rst``

@@ -26,10 +26,52 @@ Sign-off: ``SIGNOFF FAIL pdaf_wsched (not signed off): 28 passed; failed: record
 
 Project checks: FAIL on the clock-tree check alone. ``ring_clk`` reaches two leaf buffers, ``clkbuf_leaf_39_ring_clk_trunk_8_out/A`` and ``clkbuf_leaf_38_ring_clk_trunk_8_out/A``, at 125.3 and 112.1 ps at SS (limit 85 ps). The tree builder's buffer ``clkbuf_2_0__f_ring_clk_trunk_8_out`` (a ``BUFx8`` at x = 374 um) drives them 119 and 61 um to its west. The ECO stage reads only register clock pins, so it passed the net on. ``clk`` passes (worst tree pin 84.8 ps, skew 43.4 ps at SS). Starting utilization stands open at 49.72% (``signoff/pending``). Every other project check passed: reset ports 568.7 to 758.7 ps, grant loop +186.6 ps at SS, SLVT 15.7% of 133,939 cells, scan shift 9 chains. ``make views`` and ``make compare-model`` exited 0 on this database.
 
-Not done
---------
+Run 15b: the ring clock tree net
+--------------------------------
 
-An ECO stage change that buffers slow loads of clock tree nets was tried on run 15's routed database. Its tree walk found no net (it starts from the clock port's net and did not reach the tree builder's nets), so it changed nothing, and the change was reverted. The fix of the ring clock net, a new sign-off with ``--record``, and a layout run of the fix are open.
+The tree builder's buffer ``clkbuf_2_0__f_ring_clk_trunk_8_out`` drove two leaf buffers that lie far to its west. Each clocks one of the ring domain's reset synchronizers (``u_ring_reset`` and ``u_core_reset_ring``, three flops each), which are placed near their reset pins, away from the rest of the ring logic. The ECO stage stepped only leaf drivers by their register loads, so it never looked at a buffer input. Commits f5f9f30 and 26a950c make the stage walk each clock tree from the port's database net, as the project's clock-tree check does (``flow/clock_tree_walk.tcl``). The inputs of buffers, inverters and clock gates that are within 3 ps of the 85 ps limit are moved behind a ``BUFx12f`` placed half way from the net's driver to their centre. A first try stopped with STA-2204 at the tree builder's dummy load ``clkload0``, whose output is unconnected. The walk now skips such outputs.
 
-.. image:: img/run15_final.png
+Run 15b is ``make NUM_CORES=12 final`` at commit 26a950c in run 15's clone, on run 15's routed database. Only the ECO and final stages ran again (their input hashes changed), taking 15 min 16 s and 8 min 19 s. The ECO stage's report (``eco.txt``)::
+
+    eco: clock ring_clk tree walked over 58 nets
+    eco: clock tree net clknet_2_0__leaf_ring_clk_trunk_8_out reaches clkbuf_leaf_39_ring_clk_trunk_8_out/A at 124.9 ps, limit 85 ps
+    eco: clock tree net clknet_2_0__leaf_ring_clk_trunk_8_out reaches clkbuf_leaf_38_ring_clk_trunk_8_out/A at 111.8 ps, limit 85 ps
+    eco: clock tree net clknet_2_0__leaf_ring_clk_trunk_8_out: 2 slow loads behind a BUFx12f at (329.4, 75.1) um, driver at (374.5, 90.6) um
+    eco: 4 new cells, 0 moved or resized, 8 nets to reroute
+    eco: 0 router markers and 0 checker markers on rerouted nets left, 3 checker calls
+    eco: ring_clk tree cell inputs after, worst edge 75.0 ps at clkbuf_leaf_17_ring_clk_trunk_8_out/A
+    after   setup SS      5.9 ps  FF    216.0 ps   hold SS     15.6 ps  FF      6.0 ps
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure (project checks and sign-off)
+     - Run 15
+     - Run 15b
+   * - ``ring_clk`` worst tree pin at SS
+     - 125.3 ps (``clkbuf_leaf_39``)
+     - 75.0 ps (``clkbuf_leaf_17``)
+   * - ``clk`` worst tree pin at SS
+     - 84.8 ps
+     - 84.8 ps (``clk_leaf_1/Y``)
+   * - ``clk`` skew over 20,920 flops at SS, TT, FF
+     - 43.4 ps at SS
+     - 43.4, 31.7, 29.9 ps
+   * - ``ring_clk`` skew over 394 flops at SS
+     - 50.2 ps
+     - 50.3 ps
+   * - Sign-off setup at SS, hold at FF
+     - +18.0 ps, +6.0 ps
+     - +18.0 ps, +6.0 ps
+   * - Sign-off register clock pin slew at TT
+     - 57.8 ps
+     - 57.8 ps
+   * - Project checks
+     - fail (clock tree)
+     - pass, utilization open
+
+Sign-off ran at 8 jobs with ``--record``, beside the project checks. It gave ``SIGNOFF FAIL pdaf_wsched (not signed off): 28 passed; failed: record``, and the record check failed on one item only: ``nothing fails under the pending row pdaf_wsched:record: remove the row``. The same run wrote the figures into ``runs/signoff.csv``, and the row is now removed (commit e91f63c). Its figures: synthesis 131,609 cells, 133,940 placed, cell area 20,067 um2, 963,350 um of wire with 1,564,398 vias, 88,915 timed endpoints, 64.26 mW on the workload at TT, IR drop 1.55%, DRC 0, clock skew 47.9 ps and port skew 15.5 ps. The project checks passed: reset ports 568.7 to 758.7 ps, grant loop +186.6 ps at SS, SLVT 15.7% of 133,940 cells, nine scan chains flushed. Starting utilization, 49.72%, is reported open as listed.
+
+.. image:: img/run15b_final.png
    :width: 100%
