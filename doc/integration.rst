@@ -3,9 +3,9 @@ Integration notes
 
 ``pdaf_wsched`` is delivered as one hard macro for ASAP7, placed once in the camera processor between the image front end and the subject-detection engine. This page gives what you need to place it, connect its supplies and signals, time it at the chip level and test it. Port functions and formats are in the interface page, and the reset and clock behaviour behind them in the specification.
 
-Every figure below names the run that produced it. All figures of the design come from run 14, and the few tests that show a check of the views failing, which were made on run 12's views, say so where they appear. Run 14 is ``make NUM_CORES=12 signoff``, started through ``scripts/release_run.sh``, from a clean clone of commit 42abb59. Its RTL has the handshake port registers of commit 8917d94 (see Resets). Run 14 is not signed off. Sign-off's verdict was ``SIGNOFF FAIL pdaf_wsched (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults``. At TT, in both modes, two register clock pins are over sign-off's 60 ps limit on the clock slew, the worst at 60.201 ps (``u_corr[0]/input_data[7]$_DFF_P_/CLK``). Every other check passed or did not apply, and the project's own checks passed. ``signoff run --release`` on the same build gave the same verdict.
+Every figure below names the run that produced it. All figures of the design come from run 15b, and the few tests that show a check of the views failing, which were made on run 12's views, say so where they appear. Run 15 is ``make NUM_CORES=12 signoff``, started through ``scripts/release_run.sh``, from a clean clone of commit 6f697c0. Its RTL has the ring node and alignment buffer mends of commits f5404f5 and 6f697c0. Run 15b is the ECO stage and the final stage of run 15 done again at commit 26a950c, on run 15's routed database, with the ECO stage that buffers a slow net of the clock tree (commits f5f9f30 and 26a950c). Run 15b is not signed off. Sign-off ran with ``--record`` and gave ``SIGNOFF FAIL pdaf_wsched (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults``. The record check failed only because the pending list still holds a row for the record, under which nothing fails. Every other check passed or did not apply, the clock slew at TT among them (57.8 ps against sign-off's 60 ps limit), and the project's own checks passed. ``signoff run --release`` on the same build, which compared its figures with those that the first run had just recorded, gave ``SIGNOFF PASS pdaf_wsched: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``.
 
-Release 1.0 shipped one timing model per corner and the block's constraints. ``make views`` now writes an early and a late timing model and a hand-off SDC file for each mode and corner. In run 14's clone it wrote them from the final database, and the timing figures below come from these views.
+Release 1.0 shipped one timing model per corner and the block's constraints. ``make views`` now writes an early and a late timing model and a hand-off SDC file for each mode and corner. In run 15's clone it wrote them from run 15b's final database, and the timing figures below come from these views.
 
 Views
 -----
@@ -39,23 +39,23 @@ To time the macro in your chip, read the kit's Liberty files of the corner and t
 
 To time the block itself, for example against your budgets, read the corner's Liberty files and ``pdaf_wsched.v``, then the hand-off SDC file of the mode and corner, and then the corner's SPEF. The SPEF must come after the constraints, because OpenSTA keeps the reduced nets that it made before a ``set_load``.
 
-The read-back (``make check-views``) loads the abstract and both netlists into OpenROAD with the kit's LEFs, each model pair with its corner's hand-off file of the same mode into OpenSTA, the slow SPEF with the netlist into OpenSTA, and the GDS into KLayout. It fails on a missing or empty view, on a nonzero exit or an error line of any tool, on a constraint that names a port that the model lacks, and on SPEF files that differ. On run 14's views, ``make views`` ran it at three threads, and it reported ``check_views: PASS`` about 1.5 min after it started (judged by the times of its log files). The GDS read back as 451.008 x 114.750 um with 249 cells on 45 layers, with ``fakeram_256x64`` as its only empty cell, and the other views as follows::
+The read-back (``make check-views``) loads the abstract and both netlists into OpenROAD with the kit's LEFs, each model pair with its corner's hand-off file of the same mode into OpenSTA, the slow SPEF with the netlist into OpenSTA, and the GDS into KLayout. It fails on a missing or empty view, on a nonzero exit or an error line of any tool, on a constraint that names a port that the model lacks, and on SPEF files that differ. On run 15b's views, ``make views`` ran it at three threads, and it reported ``check_views: PASS`` about 1 min after it started (judged by the times of its log files). The GDS read back as 451.008 x 114.750 um with 248 cells on 45 layers, with ``fakeram_256x64`` as its only empty cell, and the other views as follows::
 
     read back: abstract 451.008 x 114.750 um, 277 pins, 13 obstruction shapes
-    read back: pdaf_wsched.v, 125906 instances, 126551 nets, 275 ports
-    read back: pdaf_wsched_power.v, 319020 instances, 126553 nets, 277 ports
+    read back: pdaf_wsched.v, 133948 instances, 134599 nets, 275 ports
+    read back: pdaf_wsched_power.v, 328636 instances, 134601 nets, 277 ports
     model: func SS, 275 ports, 284 pins in each of its two libraries
     model: shift SS, 275 ports, 284 pins in each of its two libraries
-    read back: pdaf_wsched_slow.spef on pdaf_wsched.v, 126560 nets
+    read back: pdaf_wsched_slow.spef on pdaf_wsched.v, 134608 nets
 
-The read-back was shown to fail on a damaged view with run 12's views, and the test was not repeated on run 14's. With the abstract cut to its first 20,000 bytes, OpenROAD stopped on ``[ERROR ODB-0292]`` and the read-back ended with ``check_views: FAIL`` and exit status 1.
+The read-back was shown to fail on a damaged view with run 12's views, and the test was not repeated on run 15b's. With the abstract cut to its first 20,000 bytes, OpenROAD stopped on ``[ERROR ODB-0292]`` and the read-back ended with ``check_views: FAIL`` and exit status 1.
 
 Placement
 ---------
 
 The macro is a strip four times as long as it is tall. Place it in R0, with its long edges east-west, the image front end to the north and the subject-detection engine to the south. The outline is 451.008 x 114.750 um, fixed at RTL freeze. The block keeps its own cells 1.08 um inside the outline, so the outline can abut its neighbours.
 
-Signal pins are 0.024 um wide, reach 0.24 um into the outline and stand 1.152 um apart. They lie on M5 at the north and south edges and on M4 at the east and west edges. The positions below are the pins' lower coordinates along their edge. All of these figures were read from run 14's abstract:
+Signal pins are 0.024 um wide, reach 0.24 um into the outline and stand 1.152 um apart. They lie on M5 at the north and south edges and on M4 at the east and west edges. The positions below are the pins' lower coordinates along their edge. All of these figures were read from run 15b's abstract:
 
 .. list-table::
    :header-rows: 1
@@ -107,7 +107,7 @@ The abstract obstructs M1 to M7 over the whole outline, so no chip wiring can cr
 Power
 -----
 
-The block has one supply pair, ``VDD`` and ``VSS``, at the kit's 0.7 V. Its pins are the straps of its own grid, all 1.6 um wide. The counts, layers, positions and extents below were read from run 14's abstract:
+The block has one supply pair, ``VDD`` and ``VSS``, at the kit's 0.7 V. Its pins are the straps of its own grid, all 1.6 um wide. The counts, layers, positions and extents below were read from run 15b's abstract:
 
 .. list-table::
    :header-rows: 1
@@ -136,9 +136,9 @@ The block has one supply pair, ``VDD`` and ``VSS``, at the kit's 0.7 V. Its pins
 
 Connect every M9 strap of both nets. The block's drop figures take each M9 pin shape as an ideal source along its whole length, so the chip grid should meet the straps along their length, for example with M9 straps of its own on the same 16.2 um pitch over the macro, and not at one end only. The M8 straps connect to M9 inside the block and need no chip connection of their own.
 
-Sign-off's power check ran the bench's workload on run 14's final netlist at TT (26.2 us, ``clk`` at 1.176 ns and ``ring_clk`` at 5 ns) and gave 63.5 mW. Of this, 35.7 mW is in the eight SRAMs, 8.0 mW in the clock tree, 13.4 mW in the registers and 6.5 mW in the logic, and 1.34 mW of the total is leakage. The SRAM figure rests on the kit's abstract model and is an estimate.
+Sign-off's power check ran the bench's workload on run 15b's final netlist at TT (26.1 us, ``clk`` at 1.176 ns and ``ring_clk`` at 5 ns) and gave 64.3 mW. Of this, 35.7 mW is in the eight SRAMs, 8.5 mW in the clock tree, 13.6 mW in the registers and 6.4 mW in the logic, and 1.36 mW of the total is leakage. The SRAM figure rests on the kit's abstract model and is an estimate.
 
-Sign-off's ``ir`` check computed the static drop with each SRAM taken at 2 mW and the supply held ideal at the block's 28 M9 pins of each net. Run 14 is the first run whose grid joins the M1 and M2 rails of a row by single cuts every 0.54 um (see Floorplan and clocking, Power grid). It gave:
+Sign-off's ``ir`` check computed the static drop with each SRAM taken at 2 mW and the supply held ideal at the block's 28 M9 pins of each net. Run 14 was the first run whose grid joins the M1 and M2 rails of a row by single cuts every 0.54 um (see Floorplan and clocking, Power grid). Run 15b gave:
 
 .. list-table::
    :header-rows: 1
@@ -149,7 +149,7 @@ Sign-off's ``ir`` check computed the static drop with each SRAM taken at 2 mW an
      - Share of 0.7 V
      - Left of the 2% per rail for the chip grid
    * - ``VDD``
-     - 8.76 mV
+     - 8.75 mV
      - 1.25%
      - 0.75% (5.2 mV)
    * - ``VSS``
@@ -166,13 +166,13 @@ Clocks
 
 Each model carries the block's clock tree as its ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, and its setup, hold and clock-to-output arcs include the insertion delay. Time the macro with propagated clocks. With an ideal clock OpenSTA takes the macro's registers as clocked at the edge itself and moves the model's arcs back by the insertion delay.
 
-To balance your tree against the macro, use the clock arrival inside the block. The table gives run 14's figures for a rising edge, all from its final database with extracted parasitics. The first two rows are the block's register range as ``make compare-model`` measures it, that is the earliest early and the latest late arrival over the register clock pins, with the constraints' 5% derates and the driving cell at the clock pin. The next two are the same range through the model in OpenSTA, the clock pin's arrival plus the model's arcs. The next three come from the project's clock check, which takes the late arrival alone over the 18,892 core registers and the 391 ring registers. The last is sign-off's mean, which is the reference for the port budgets.
+To balance your tree against the macro, use the clock arrival inside the block. The table gives run 15b's figures for a rising edge, all from its final database with extracted parasitics. The first two rows are the block's register range as ``make compare-model`` measures it, that is the earliest early and the latest late arrival over the register clock pins, with the constraints' 5% derates and the driving cell at the clock pin. The next two are the same range through the model in OpenSTA, the clock pin's arrival plus the model's arcs. The next three come from the project's clock check, which takes the late arrival alone over the 20,920 core registers and the 394 ring registers. The last is sign-off's mean, which is the reference for the port budgets.
 
 .. list-table::
    :header-rows: 1
    :widths: 22 13 13 13 13 13 13
 
-   * - Clock arrival (ps), run 14
+   * - Clock arrival (ps), run 15b
      - ``clk`` SS
      - ``clk`` TT
      - ``clk`` FF
@@ -180,63 +180,63 @@ To balance your tree against the macro, use the clock arrival inside the block. 
      - ``ring_clk`` TT
      - ``ring_clk`` FF
    * - Earliest register, block
-     - 289.0
-     - 216.7
-     - 175.7
-     - 345.1
-     - 266.9
-     - 221.9
-   * - Latest register, block
-     - 387.4
-     - 299.7
-     - 253.4
-     - 431.4
-     - 336.1
-     - 281.3
-   * - Earliest register, model
-     - 291.1
-     - 218.1
-     - 176.7
-     - 347.3
-     - 268.4
-     - 223.0
-   * - Latest register, model
-     - 385.0
-     - 298.0
-     - 252.1
-     - 429.0
-     - 334.3
-     - 279.9
-   * - Earliest register, clock check
-     - 334.2
+     - 296.0
+     - 224.1
+     - 183.5
+     - 384.5
+     - 299.2
      - 249.5
-     - 201.3
-     - 396.8
-     - 305.9
-     - 253.3
+   * - Latest register, block
+     - 389.2
+     - 292.3
+     - 241.9
+     - 492.6
+     - 384.2
+     - 321.3
+   * - Earliest register, model
+     - 298.1
+     - 225.6
+     - 184.5
+     - 386.6
+     - 300.6
+     - 250.5
+   * - Latest register, model
+     - 386.8
+     - 290.5
+     - 240.6
+     - 490.2
+     - 382.5
+     - 319.9
+   * - Earliest register, clock check
+     - 345.8
+     - 260.6
+     - 212.0
+     - 442.4
+     - 343.2
+     - 285.1
    * - Mean over the registers, clock check
-     - 366.4
-     - 274.9
-     - 223.2
-     - 407.8
-     - 314.4
-     - 260.5
+     - 369.5
+     - 277.8
+     - 225.9
+     - 454.4
+     - 353.5
+     - 295.8
    * - Latest register, clock check
-     - 387.4
-     - 299.7
-     - 253.4
-     - 431.4
-     - 336.1
-     - 281.3
+     - 389.2
+     - 292.3
+     - 241.9
+     - 492.6
+     - 384.2
+     - 321.3
    * - Mean over the registers, sign-off
-     - 339.7
-     - 255.5
-     - 208.0
-     - 381.1
-     - 294.1
-     - 244.3
+     - 342.2
+     - 257.9
+     - 210.3
+     - 424.5
+     - 330.6
+     - 277.0
 
-The model's range lies inside the block's for both clocks at all three corners, and in the shift mode as well. On run 14 the check gives a ``clk`` skew of 53.3, 50.2 and 52.1 ps at SS, TT and FF against its 58.8 ps limit, and a ``ring_clk`` skew of 34.6, 30.2 and 28.0 ps. Because the check counts late arrivals only, sign-off's mean for ``ring_clk`` lies below the check's earliest register. Balance your tree against sign-off's mean, which the port budgets use. On run 14 sign-off found each of the 321 port registers of ``clk`` within 12.2 ps of the mean at SS, 10.2 ps at TT and 9.8 ps at FF, against its 58.8 ps limit, and each of the 35 port registers of ``ring_clk`` within 13.9 ps.
+The model's range lies inside the block's for both clocks at all three corners, and in the shift mode as well. On run 15b the check gives a ``clk`` skew of 43.4, 31.7 and 29.9 ps at SS, TT and FF against its 58.8 ps limit, and a ``ring_clk`` skew of 50.3, 41.1 and 36.1 ps. Because the check counts late arrivals only, sign-off's mean for either clock lies below the check's earliest register. Balance your tree against sign-off's mean, which the port budgets use. On run 15b sign-off found each of the 321 port registers of ``clk`` within 15.5 ps of the mean at SS, 12.3 ps at TT and 10.8 ps at FF, against its 58.8 ps limit, and each of the 50 port registers of ``ring_clk`` within 9.9 ps at every corner.
 
 Port timing
 -----------
@@ -270,9 +270,9 @@ Hand-off constraints
 
 The views hold one SDC file for each mode and corner, named like the timing models (for example ``pdaf_wsched_func_slow.sdc``). Each is written by ``scripts/write_handoff_sdc.tcl`` from the mode's constraints and the final database, as its first lines say. It holds the constraints that sign-off applies in that mode: the clocks, uncertainty, clock slew limit, derates, case analysis, driving cells, loads, exceptions and the ``grant_loop`` path group. It ends by propagating the clocks and selecting on-chip variation. You need neither the sign-off tool's ``sdc.tcl`` nor a mode variable to read it.
 
-Inside the block, each port budget counts from the clock arrival at one register near the mean arrival of its clock. In the hand-off files each port delay is instead a plain number from the clock edge at the port. An input delay is the budget plus the late clock arrival at that register for ``-max`` and the early one for ``-min``, and an output delay is the budget minus it. The ``-min`` budgets are 0, which makes the ``-min`` output delays negative. A comment above the port delays names the register and gives both arrivals. On run 14, at SS in the functional mode, the register is ``u_corr[3]/stage2_right[10]$_DFF_P_`` (367.7 ps late, 311.8 ps early), and the phase stream's 470 ps budget becomes ``set_input_delay -clock clk -max 837.7143``. The arrivals change by corner. Use the file of the corner that you time, and note that the numbers hold only for this layout's clock tree.
+Inside the block, each port budget counts from the clock arrival at one register near the mean arrival of its clock. In the hand-off files each port delay is instead a plain number from the clock edge at the port. An input delay is the budget plus the late clock arrival at that register for ``-max`` and the early one for ``-min``, and an output delay is the budget minus it. The ``-min`` budgets are 0, which makes the ``-min`` output delays negative. A comment above the port delays names the register and gives both arrivals. On run 15b, at SS in the functional mode, the register is ``u_corr[2]/stage3_partial[6]$_DFF_P_`` (369.8 ps late, 314.6 ps early), and the phase stream's 470 ps budget becomes ``set_input_delay -clock clk -max 839.8027``. The arrivals change by corner. Use the file of the corner that you time, and note that the numbers hold only for this layout's clock tree.
 
-``make views`` compares every file with the block's own constraints (``make check-handoff-sdc``). For each mode and corner it times ``pdaf_wsched.v`` with the hand-off file in OpenSTA, and the final database with the block's constraints as sign-off reads them, both with the views' SPEF and with recovery, removal and gated clock checks turned on as in sign-off. It compares the setup and hold slack of every endpoint and every port and the worst slack of every path group. It fails on a difference over 0.01 ps, on a slack that only one side has, and on a session that stops or reports an error. On run 14 it passed in both modes at SS, TT and FF, with the two sides within 0.0010 ps of each other, and it took about 28 min with one thread for each of its two timing sessions. The check was shown to fail with run 12's views, and the test was not repeated on run 14's. With the phase stream's ``-max`` input delay raised by 1 ps in a copy of the SS functional file, it failed on 199 slacks.
+``make views`` compares every file with the block's own constraints (``make check-handoff-sdc``). For each mode and corner it times ``pdaf_wsched.v`` with the hand-off file in OpenSTA, and the final database with the block's constraints as sign-off reads them, both with the views' SPEF and with recovery, removal and gated clock checks turned on as in sign-off. It compares the setup and hold slack of every endpoint and every port and the worst slack of every path group. It fails on a difference over 0.01 ps, on a slack that only one side has, and on a session that stops or reports an error. On run 15b it passed in both modes at SS, TT and FF, with the two sides within 0.0010 ps of each other, and it took about 27 min with one thread for each of its two timing sessions. The check was shown to fail with run 12's views, and the test was not repeated on run 15b's. With the phase stream's ``-max`` input delay raised by 1 ps in a copy of the SS functional file, it failed on 199 slacks.
 
 When you read a hand-off file with the timing models instead of the netlist, the SRAM derates, the reset bound and the ``grant_loop`` group name objects inside the block that the models lack. OpenSTA warns on the first two and stops the read at the empty ``group_path``, before the lines that propagate the clocks and select on-chip variation. Leave that group out when you read a file with the models, as the read-back of the views does.
 
@@ -296,12 +296,12 @@ Timing model against the block
    * - Input capacitance
      - The port net's early and late load, as ``rise_capacitance_range`` and ``fall_capacitance_range``.
 
-Your timer drives each model pin as a lumped capacitance, while the block drives the extracted port net, whose resistance delays its far end. Each arc is therefore moved to the safe side by a quarter of the delays of the boundary nets that it depends on, that is the clock port's net and, for an input, its port net. On run 14 at SS this guard is 2.3 ps at both clock pins (net delays of 9.2 ps at ``clk`` and 9.3 ps at ``ring_clk``) and reaches 14.5 ps at ``ph_row[5]``, whose port net takes 48.9 ps. These delays were measured in OpenSTA on run 14's views, with the netlist, the slow SPEF and the functional SS hand-off file, in the way that the model writer measures them.
+Your timer drives each model pin as a lumped capacitance, while the block drives the extracted port net, whose resistance delays its far end. Each arc is therefore moved to the safe side by a quarter of the delays of the boundary nets that it depends on, that is the clock port's net and, for an input, its port net. On run 15b at SS this guard is 2.3 ps at both clock pins (net delays of 9.2 ps at ``clk`` and 9.3 ps at ``ring_clk``) and reaches 15.0 ps at ``dsc_data[1]``, whose port net takes 50.8 ps. These delays were measured in OpenSTA on run 15b's views, with the netlist, the slow SPEF and the functional SS hand-off file, in the way that the model writer measures them.
 
 The models hold under these conditions:
 
 * Your timer applies cell derates of 0.95 (early) and 1.05 (late) to the macro's delay arcs, as the block's constraints do, and no ``cell_check`` derate to its setup and hold arcs.
-* Each input sees an edge like that of the constraints' ``BUFx2_ASAP7_75t_R``, which gives ``clk`` a 23.3 ps rising edge at SS on run 14. The arcs are scalars. A slower edge at ``clk`` therefore delays the block's first trunk buffer without changing the model.
+* Each input sees an edge like that of the constraints' ``BUFx2_ASAP7_75t_R``, which gives ``clk`` a 23.2 ps rising edge at SS on run 15b. The arcs are scalars. A slower edge at ``clk`` therefore delays the block's first trunk buffer without changing the model.
 * At the constraints' loads (10 fF at ``res_valid`` and ``res_data``, 5 fF elsewhere) each clock-to-output arc gives the block's figure. At other loads it follows the driver's slope.
 
 These ports carry no arcs:
@@ -322,17 +322,17 @@ These ports carry no arcs:
    * - ``dsc_data[45]`` to ``[63]``
      - both
      - Unconnected.
-   * - ``scan_in[0]`` to ``[7]``, ``scan_out[4]``, ``scan_out[5]``
+   * - ``scan_in[1]`` to ``[7]``, ``scan_out[7]``
      - shift
      - Not timed by the block in shift with the kit's Liberty files (see Test). Sign-off times these paths.
 
-``make compare-model`` times every port twice in both modes at SS, TT and FF, once in the block on its final database with the extracted SPEF and once through the mode's model pair, both with the mode's constraints and propagated clocks. Each figure is a time from the clock edge at the clock source, for a rising and a falling edge at the port. For an input it is the latest arrival that meets setup and the earliest that meets hold, and for an output the latest and the earliest change. The margin is the distance by which the model lies on the safe side, that is an earlier latest input, a later earliest input, a later latest output or an earlier earliest output. The comparison fails on a negative margin, on a margin over 25 ps, on a port that only one side times, and on a clock tree path arc that, added to the model's clock pin arrival, leaves the block's register range (see Clocks). On run 14's views it passed with 6,552 rows, in 13 min 38 s at three threads, beside the read-back and the hand-off check. Margins in ps:
+``make compare-model`` times every port twice in both modes at SS, TT and FF, once in the block on its final database with the extracted SPEF and once through the mode's model pair, both with the mode's constraints and propagated clocks. Each figure is a time from the clock edge at the clock source, for a rising and a falling edge at the port. For an input it is the latest arrival that meets setup and the earliest that meets hold, and for an output the latest and the earliest change. The margin is the distance by which the model lies on the safe side, that is an earlier latest input, a later earliest input, a later latest output or an earlier earliest output. The comparison fails on a negative margin, on a margin over 25 ps, on a port that only one side times, and on a clock tree path arc that, added to the model's clock pin arrival, leaves the block's register range (see Clocks). On run 15b's views it passed with 6,552 rows, in 15 min 26 s at three threads, after the read-back and the hand-off check. Margins in ps:
 
 .. list-table::
    :header-rows: 1
    :widths: 16 14 14 14 14 14 14
 
-   * - Check, run 14
+   * - Check, run 15b
      - SS
      - TT
      - FF
@@ -340,19 +340,19 @@ These ports carry no arcs:
      - TT, shift
      - FF, shift
    * - Setup
-     - 3.1 to 11.1
-     - 2.2 to 6.4
-     - 1.7 to 3.7
-     - 3.1 to 11.1
-     - 2.2 to 6.4
-     - 1.7 to 3.7
+     - 3.0 to 12.2
+     - 2.1 to 7.3
+     - 1.2 to 4.6
+     - 3.0 to 12.2
+     - 2.1 to 7.3
+     - 1.2 to 4.6
    * - Hold
-     - 2.8 to 18.4
-     - 1.9 to 12.9
-     - 1.4 to 10.1
-     - 2.8 to 18.4
-     - 1.9 to 12.9
-     - 1.4 to 10.1
+     - 2.8 to 17.9
+     - 1.9 to 12.5
+     - 1.4 to 9.6
+     - 2.8 to 17.9
+     - 1.9 to 12.5
+     - 1.4 to 9.6
    * - Latest change
      - 2.2
      - 1.5
@@ -368,11 +368,11 @@ These ports carry no arcs:
      - 1.8
      - 1.4
 
-The largest margins belong to ``ph_row[5]``, whose long port net gives it the largest guard. Each of ``ph_ready``, ``dsc_ready``, ``res_valid`` and ``ring_out_valid`` has a single startpoint, its own port register. At these four ports the model's earliest change is 2.5 ps and its latest change 2.2 ps on the safe side at SS (1.8 and 1.5 ps at TT, 1.4 and 1.1 ps at FF), as at the other outputs.
+The largest margins belong to ``dsc_data[1]``, whose long port net gives it the largest guard. Each of ``ph_ready``, ``dsc_ready``, ``res_valid`` and ``ring_out_valid`` has a single startpoint, its own port register. At these four ports the model's earliest change is 2.5 ps and its latest change 2.2 ps on the safe side at SS (1.8 and 1.5 ps at TT, 1.4 and 1.1 ps at FF), as at the other outputs.
 
-``make compare-model-fail`` shows that the comparison fails. On a copy of the functional SS pair it moves the rise setup arc of ``ph_valid`` 10 ps down and the rise ``max_clock_tree_path`` arc of ``clk`` 50 ps up, and passes only if the comparison fails at exactly these two arcs. It was run on run 12's views, where it did, and not on run 14's.
+``make compare-model-fail`` shows that the comparison fails. On a copy of the functional SS pair it moves the rise setup arc of ``ph_valid`` 10 ps down and the rise ``max_clock_tree_path`` arc of ``clk`` 50 ps up, and passes only if the comparison fails at exactly these two arcs. On run 15b's views the comparison failed at exactly these two arcs (the setup arc 6.9 ps on the unsafe side, and the tree arc 436.8 ps against the block's latest register at 389.2 ps), so the target passed.
 
-Some of this was not checked. Only OpenSTA has read the models, and no other timer has been tried with the pair of libraries. The comparison uses the constraints' driving cells and loads only. The quarter of the boundary net delay was chosen on run 12, where the difference between the distributed and the lumped net reached a tenth of that delay (at ``scan_in[0]``), and that difference was not measured again on run 14. The writer and the block side of the comparison take their figures from the same timer. The comparison therefore shows how a timer reads the model, not whether the block's timing is right, which sign-off checks. The slacks of the models read with the hand-off files were not compared with the block's. On run 14, ``make views`` ran whole for the first time since the hand-off files were added. It wrote every view from the final database, read them back and checked the hand-off files against the block, and it ended with exit status 0 after 1 h 23 min at three threads, beside the sign-off runs. ``make compare-model`` ran beside the read-back and the hand-off check, on the same views. The tests that show the read-back, the hand-off check and the comparison failing were not repeated on run 14's views.
+Some of this was not checked. Only OpenSTA has read the models, and no other timer has been tried with the pair of libraries. The comparison uses the constraints' driving cells and loads only. The quarter of the boundary net delay was chosen on run 12, where the difference between the distributed and the lumped net reached a tenth of that delay (at ``scan_in[0]``), and that difference was not measured again on run 15b. The writer and the block side of the comparison take their figures from the same timer. The comparison therefore shows how a timer reads the model, not whether the block's timing is right, which sign-off checks. The slacks of the models read with the hand-off files were not compared with the block's. On run 15b, ``make views`` wrote every view from the final database, read them back and checked the hand-off files against the block, and it ended with exit status 0 after 54 min at three threads, beside the sign-off runs. ``make compare-model`` and ``make compare-model-fail`` then ran on the same views. The tests that show the read-back and the hand-off check failing were not repeated on run 15b's views.
 
 Resets
 ------
@@ -395,7 +395,7 @@ Each reset pin is asserted asynchronously and released synchronously, on the thi
 
 When both resets are held together in the ring domain at one ``ring_clk`` edge, the staging set also returns to its defaults.
 
-Each of the four handshake ports comes straight from its own port register, which the reset register of its domain clears asynchronously. Because the pin sets the reset register at once, the port falls without waiting for a clock edge, and in traffic the port changes only from its own register. The project's reset check (``scripts/check_reset_ports.tcl``) measured the delay from each pin through its reset register and the port register's clear to the port on run 14's final database at SS:
+Each of the four handshake ports comes straight from its own port register, which the reset register of its domain clears asynchronously. Because the pin sets the reset register at once, the port falls without waiting for a clock edge, and in traffic the port changes only from its own register. The project's reset check (``scripts/check_reset_ports.tcl``) measured the delay from each pin through its reset register and the port register's clear to the port on run 15b's final database at SS:
 
 .. list-table::
    :header-rows: 1
@@ -403,21 +403,21 @@ Each of the four handshake ports comes straight from its own port register, whic
 
    * - Pin
      - Port
-     - Delay at SS, run 14
+     - Delay at SS, run 15b
    * - ``rst_n``
      - ``ph_ready``
-     - 825.6 ps
+     - 758.7 ps
    * - ``rst_n``
      - ``dsc_ready``
-     - 815.6 ps
+     - 619.7 ps
    * - ``rst_n``
      - ``res_valid``
-     - 740.6 ps
+     - 568.7 ps
    * - ``ring_rst_n``
      - ``ring_out_valid``
-     - 821.1 ps
+     - 720.9 ps
 
-All four are within the 1.0 ns that the specification allows, the slowest (``ph_ready``) by 174.4 ps.
+All four are within the 1.0 ns that the specification allows, the slowest (``ph_ready``) by 241.3 ps.
 
 These ports fall without regard to the neighbour's clock, so a neighbour that keeps running can sample them inside its setup window. Treat a reset of the block as the end of traffic on its ports. Reset the neighbour at the same time, or make sure that it is idle.
 
@@ -426,7 +426,7 @@ Test
 
 Scan shift holds ``test_mode`` and ``scan_en`` at 1 and both resets released, and runs both clocks at 100 MHz. ``test_mode`` forces the clock gates open and bypasses the reset synchronizers. In the functional mode both pins are 0. The timing models have no arcs on them in either mode, so time them as static pins.
 
-Run 14 has nine chains, which hold all 19,266 scan flops. The project's floorplan check counted them on run 14's placed database, and the scan chain trace of the shift simulation found the same lengths on its final database:
+Run 15b has nine chains, which hold all 21,297 scan flops. The project's floorplan check counted them on run 15's placed database, which run 15b shares, and the scan chain trace of the shift simulation found the same lengths on run 15b's final database:
 
 .. list-table::
    :header-rows: 1
@@ -436,19 +436,15 @@ Run 14 has nine chains, which hold all 19,266 scan flops. The project's floorpla
      - Clock
      - Flops each
      - Output
-   * - 0, 2, 4, 6
+   * - 0 to 7
      - ``clk``
-     - 2,360
+     - 2,614
      - Not inverted
-   * - 1, 3, 5, 7
-     - ``clk``
-     - 2,361
-     - Inverted
    * - 8
      - ``ring_clk``
-     - 382
-     - Not inverted
+     - 385
+     - Inverted
 
-The scan flops have an inverting output, so a chain inverts the shifted data when it holds an odd number of them. A full load of the longest chain takes 2,361 shifts, 23.6 us at 100 MHz. The project's scan shift simulation flushed all nine chains of run 14's final netlist without an error, in 266 s. The reset synchronizers, the first stage of every synchronizer and the four handshake port registers are not on any chain. The port registers have an asynchronous clear, and the library has no scan flop with one. Three of them are on ``clk`` and one on ``ring_clk``.
+The scan flops have an inverting output, so a chain inverts the shifted data when it holds an odd number of them. A full load of the longest chain takes 2,614 shifts, 26.1 us at 100 MHz. The project's scan shift simulation flushed all nine chains of run 15b's final netlist without an error, in 213 s. The reset synchronizers, the first stage of every synchronizer and the four handshake port registers are not on any chain. The port registers have an asynchronous clear, and the library has no scan flop with one. Three of them are on ``clk`` and one on ``ring_clk``.
 
-In shift, OpenSTA with the kit's Liberty files passes no clock edge through a clock gate whose test enable is held at 1, so it leaves the registers behind them untimed in that mode. On run 14, read in OpenSTA with the netlist and the shift SS hand-off file, 9,792 of the 19,291 register and SRAM clock pins get no clock arrival, all of them in the correlators behind clock gates. The first flops of chains 0 to 7 and the last flops of chains 4 and 5 are among them. The shift models have no arcs at the ports whose paths start or end only at such registers, and if you time the shift mode with the hand-off files and the kit's Liberty files, you will not see these registers either. Sign-off times them.
+In shift, OpenSTA with the kit's Liberty files passes no clock edge through a clock gate whose test enable is held at 1, so it leaves the registers behind them untimed in that mode. On run 15b, read in OpenSTA with the netlist, the slow SPEF and the shift SS hand-off file, 11,820 of the 21,322 register and SRAM clock pins get no clock arrival, all of them in the correlators behind clock gates. The first flops of chains 1 to 7 and the last flop of chain 7 are among them. The shift models have no arcs at the ports whose paths start or end only at such registers, and if you time the shift mode with the hand-off files and the kit's Liberty files, you will not see these registers either. Sign-off times them.
