@@ -142,7 +142,7 @@ An ICG and a buffer of the same drive have nearly the same delay, which makes a 
 
 ``flow/clock_balance.tcl`` then sizes the tree on the propagated clock at the slow corner, with the platform's clock wire estimate, which came within 3% of run 7's extracted clock slew. Each leaf driver is first sized so that its latest register sees it 50 ps after its input. A leaf of few registers can be faster than the smallest cell allows, and a crowded one slower than the largest, so each leaf ladder ends in the slower flavour (RVT) of its smallest cell and the faster one (SLVT) of its largest. The flavours of a cell share its pins and outline. The region buffers, the branch buffers and the leaf drivers are then sized, from the top down and twice over, toward the median arrival at the inputs that they drive. A cell whose error changes sign goes back to the better of its last two sizes and stays there. Any driver whose loads see more than 75 ps is then sized up, which leaves room below the SDC's 85 ps once the nets are routed. The step reports the insertion delay and the skew over all registers at both corners. After routing, the ECO stage measures the skew again on extracted parasitics and steps the flavour of the earliest or latest leaf driver until it is 3 ps inside the limit, which changes no wire.
 
-Each bank clock pin gets a leaf buffer of its own, because it loads its net with 25 fF, as much as about 40 registers. ``flow/post_cts.tcl`` then reads the constraints again, so that port budgets follow the built tree, and repairs setup and hold. The trunk nets are routed with double spacing. The ring node sits in the east channel, and ``ring_clk`` enters on the west edge, so its 391 sinks are about 430 um from the pin. ``flow/cts.tcl`` first takes out the wire buffers that placement's repair left on that net, because the first of them stood 74 um from the pin and the port's driver saw the whole wire. It then runs a trunk of ``BUFx12f`` cells from a buffer at the pin to the centre of the sinks, with at most 60 um between cells, and the tree builder makes the ring clock's own small tree below the last one.
+Each bank clock pin gets a leaf buffer of its own, because it loads its net with 25 fF, as much as about 40 registers. ``flow/post_cts.tcl`` then reads the constraints again, so that port budgets follow the built tree, and repairs setup and hold. The trunk nets are routed with double spacing. The ring node sits in the east channel, and ``ring_clk`` enters on the west edge, so its 394 sinks are about 445 um from the pin. ``flow/cts.tcl`` first takes out the wire buffers that placement's repair left on that net, because the first of them stood 74 um from the pin and the port's driver saw the whole wire. It then runs a trunk of ``BUFx12f`` cells from a buffer at the pin to the centre of the sinks, with at most 60 um between cells, and the tree builder makes the ring clock's own small tree below the last one.
 
 Sign-off holds the registers on port paths within 5% of the period (58.8 ps) of the mean arrival, and the project holds the skew over all core registers to the same figure. The first and last register of each scan chain count as port registers.
 
