@@ -180,3 +180,12 @@ The detailed router's memory, which no row of the table covers, is studied in ``
      - 0 router markers after the ECO's three checker calls; sign-off DRC pass
      - 133,940 cells in the final database
      - ``run15.rst``
+   * - 16
+     - release rebuild from a clean clone of c0c7289; 3 h 51.2 min beside other work; ``SIGNOFF PASS``, project checks pass; every figure equal to run 15b's
+     - +5.9 after the ECO; +18.0 in sign-off
+     - 0
+     - +6.0 in sign-off
+     - 0
+     - 0 router markers after seven passes and the ECO; sign-off DRC pass
+     - 133,940 cells in the final database
+     - ``run16.rst``
