@@ -3,7 +3,7 @@ Integration notes
 
 ``pdaf_wsched`` is delivered as one hard macro for ASAP7, placed once in the camera processor between the image front end and the subject-detection engine. This page gives what you need to place it, connect its supplies and signals, time it at the chip level and test it. Port functions and formats are in the interface page, and the reset and clock behaviour behind them in the specification.
 
-Every figure below names the run that produced it. All figures of the design come from run 15b, and the few tests that show a check of the views failing, which were made on run 12's views, say so where they appear. Run 15 is ``make NUM_CORES=12 signoff``, started through ``scripts/release_run.sh``, from a clean clone of commit 6f697c0. Its RTL has the ring node and alignment buffer mends of commits f5404f5 and 6f697c0. Run 15b is the ECO stage and the final stage of run 15 done again at commit 26a950c, on run 15's routed database, with the ECO stage that buffers a slow net of the clock tree (commits f5f9f30 and 26a950c). Run 15b is signed off. ``signoff run --release`` at commit e91f63c, with the figures that the run before it recorded into ``runs/signoff.csv`` and with the record's pending row removed, gave ``SIGNOFF PASS pdaf_wsched: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``. The clock slew at TT passed at 57.8 ps against sign-off's 60 ps limit, and the project's own checks passed, with the starting utilization (49.72% against 47%) listed as open.
+Every figure below names the run that produced it. All figures of the design come from run 15b, and the few tests that show a check of the views failing, which were made on run 12's views, say so where they appear. Run 15 is ``make NUM_CORES=12 signoff``, started through ``scripts/release_run.sh``, from a clean clone of commit 6f697c0. Its RTL has the ring node and alignment buffer mends of commits f5404f5 and 6f697c0. Run 15b is the ECO stage and the final stage of run 15 done again at commit 26a950c, on run 15's routed database, with the ECO stage that buffers a slow net of the clock tree (commits f5f9f30 and 26a950c). Run 16, the whole rebuild of release 1.1 from a clean clone of commit c0c7289, repeated run 15b's layout, and every sign-off and project check figure came out the same. Run 15b is signed off. ``signoff run --release`` at commit e91f63c, with the figures that the run before it recorded into ``runs/signoff.csv`` and with the record's pending row removed, gave ``SIGNOFF PASS pdaf_wsched: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``. The clock slew at TT passed at 57.8 ps against sign-off's 60 ps limit, and the project's own checks passed, with the starting utilization (49.72% against 47%) listed as open.
 
 Release 1.0 shipped one timing model per corner and the block's constraints. ``make views`` now writes an early and a late timing model and a hand-off SDC file for each mode and corner. In run 15's clone it wrote them from run 15b's final database, and the timing figures below come from these views.
 
