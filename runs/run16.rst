@@ -28,5 +28,7 @@ Sign-off: ``SIGNOFF PASS pdaf_wsched: 29 passed; not applicable: frozen, antenna
 
 Project checks: ``checks: PASS``, every line the same as run 15b's. ``ring_clk``'s worst tree pin is 75.0 ps and ``clk``'s 84.8 ps at SS, and starting utilization stands open at 49.72% as listed in ``signoff/pending``.
 
+Beside the sign-off stage, ``signoff run --release`` gave the same ``SIGNOFF PASS``, ``make views`` ended with ``check_views: PASS`` and ``check_handoff_sdc: PASS`` after 51 minutes, and ``make compare-model`` passed with 6,552 rows, a table equal to run 15b's.
+
 .. image:: img/run16_final.png
    :width: 100%
